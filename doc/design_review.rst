@@ -1,0 +1,267 @@
+Design review
+=============
+
+The plan of Nukus-DPC was reviewed against the requirements alone. Each
+finding below was shown with a concrete failing case, and the plan or the
+specification was changed to fix it. The last column names the bench run
+(``+test=NAME`` of ``tb/nukus_dpc_tb.sv``) or the flow run that covers it.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both transmit RAMs were written on alternate cycles by every capture
+       while alignment read both. At back-to-back segments (interval 256,
+       D = 9) all 228 reads collided on the single port and no update ever
+       happened.
+     - high
+     - One transmit RAM per bank. Alignment reads only the bank that capture
+       is not writing, two cycles per feedback sample. No segment starts on a
+       bank whose alignment and update are unfinished.
+     - ``min_interval``; single-port assertion in the RTL
+   * - R2
+     - ``seq_fb_sync`` restarted the decimator while the previous loopback
+       window was still open, so about 4 of 228 samples were paired with the
+       wrong transmit sample at interval 256 and D = 9.
+     - high
+     - The window closes at a fixed cycle, and no segment starts before the
+       previous window has closed. The specification derives the minimum
+       interval.
+     - ``min_interval`` (D = 9, f = 255)
+   * - R3
+     - A set change only took effect at a segment start, so with adaptation
+       off a change from set 3 to 7 never happened.
+     - high
+     - One fixed set-change sequence, independent of segments, adaptation and
+       ``seq_hold``, active from cycle t+8.
+     - ``set_change``
+   * - R4
+     - An update from a segment on set 5 reached the shadow after a change to
+       set 6, and was later stored under index 6.
+     - high
+     - Each segment carries its set index. A set change voids every segment
+       that has not updated and clears the accumulators and the shadow's
+       ready flag before it writes back and loads.
+     - ``set_change_inflight``
+   * - R5
+     - The window closed only when the index passed 2047. With no
+       ``fb_valid`` it never closed, and one lost sample shifted later samples
+       onto the wrong taps.
+     - medium
+     - The window closes at a fixed cycle, and a count other than N(D) voids
+       the segment and sets ``VOID_CAUSE.COUNT``.
+     - ``feedback_faults``
+   * - R6
+     - Toggle handshakes between the clocks lost or repeated a transfer when
+       one domain was reset alone.
+     - medium
+     - Four-phase handshakes, idle at zero on both sides. The configuration
+       is sent again after a core reset, and ring commands are refused while
+       either domain is in reset.
+     - ``reset_core``, ``reset_ring``, ``reset_both``
+   * - R7
+     - With T = 4, lane 0 needs lane 5 of the previous cycle, but only lanes 6
+       and 7 were carried across the band.
+     - medium
+     - The wrap carries lanes 9-T to 7 into lanes 0 to T-2.
+     - ``make filter-compare`` (T = 2, 3, 4)
+   * - R8
+     - The 84 um macro row and a 37 um lane band fixed the core height, so
+       54% utilization needed at least 6,430 um2 of cells.
+     - high
+     - The outline is derived from the synthesized netlist, and the lane band
+       takes the height left above the macro row.
+     - Floorplan check on the placed design
+   * - R9
+     - A lane slice of 17 rows cannot hold the 22-bit products or the 25-bit
+       sum as single columns, so every filter register could not lie in its
+       slice.
+     - medium
+     - Registers taller than the slice fold into adjacent columns on the same
+       rows, in the slice placement script and in its check.
+     - Floorplan check, shown to fail on a register moved out of its slice
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset the set-change sequence wrote the zero active set
+       back over stored set 0. After a ring write to the active set, a reload
+       wrote the old values back over the new ones.
+     - high
+     - The write-back is skipped unless the store is loaded, the index
+       changes and the ring has not written the active index since the load.
+     - ``stored_sets``
+   * - S2
+     - The window of 258 cycles admits 2064 sample positions but the expected
+       count covered 2048. At D = 15 every good segment was void, and one
+       lost sample made a bad one pass.
+     - high
+     - The arrival cycle of sample k is specified, and the expected count is
+       N(D) = floor(2063/D) + 1. Samples with n(k) > 2047 are skipped in
+       alignment.
+     - ``feedback_faults`` (D = 15)
+   * - S3
+     - An asynchronous reset assertion into synchronous-reset flops reached
+       the write enable and the address of the coefficient RAM on different
+       edges, so a write-back could land at a wrong index.
+     - high
+     - Assertion and release are both synchronized by two plain flops, so
+       reset is an ordinary timed synchronous path.
+     - Reset synchronizer structure, ``reset_core``
+   * - S4
+     - A new offset written while a captured segment was still aligning was
+       used for its remaining samples, which gave a large false update.
+     - medium
+     - Each segment latches offset, D, ``FB_DELAY``, step, its set index and
+       gain at its start.
+     - ``config_midsegment``
+   * - S5
+     - With ``seq_hold`` high a second update overwrote a shadow that had not
+       yet become active, and which set it read from was open.
+     - medium
+     - Updates are computed from the active set and wait while the shadow is
+       ready, until it is swapped or cleared.
+     - ``config_midsegment``
+
+Review of the specification
+---------------------------
+
+The specification was reviewed once before the RTL by a reviewer who had only
+the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - Budgets measured from the mean register clock arrival hide up to
+       350 ps of insertion delay from the top, and some ports had no
+       constraint.
+     - high
+     - No change to the reference: the budgets are the specification's
+       limits, counted from the mean arrival, and the top balances to our
+       insertion delay, which is capped at 350 ps. Minimum delays, the reset
+       inputs and the scan ports are now constrained.
+     - Sign-off ``sdc`` and ``constrained``; insertion-delay check
+   * - V2
+     - A short ring frame cannot be forwarded unchanged, since its header
+       leaves before the frame ends. Back-to-back frames, unaligned addresses
+       and the cycle of the refusal decision were open.
+     - medium
+     - A short frame has its header changed as usual and is not executed.
+       Six consecutive bytes are a frame. The refusal is decided when the
+       header leaves.
+     - ``ring_access``
+   * - V3
+     - The load after a core reset depends on the configuration transfer, so
+       it cannot finish 8 cycles after reset.
+     - medium
+     - The latency counts from the cycle in which the core takes the
+       configuration with ``CORRECT_EN`` set.
+     - ``set_change``
+   * - V4
+     - Status and read data going from the core to the ring were not held,
+       so a counter could be sampled mid-change.
+     - medium
+     - The core holds both from its acknowledge until the request falls.
+     - ``ring_access``; crossing check
+   * - V5
+     - A reload written after a configuration write could reach the core
+       first, and a reload's index and completion were open.
+     - medium
+     - Commands wait for pending configuration transfers. A reload takes
+       ``seq_set`` and is done when the core takes it.
+     - ``stored_sets``
+   * - V6
+     - A set change and a ring write to the new index arriving in one cycle
+       had two visible outcomes, and the bench cannot steer the cycle.
+     - medium
+     - The sequence goes first in the core, and the interface lists both
+       outcomes as seen from the ring.
+     - ``set_change_inflight``
+   * - V7
+     - The floorplan figures were missing. At about 50,000 cells the
+       transmit RAMs may take most of the core height.
+     - medium
+     - The outline is derived from the synthesized netlist in the
+       integration notes, and slice registers are fixed after the scan
+       flops are swapped in.
+     - Floorplan check
+   * - V8
+     - Clearing ``CORRECT_EN`` during a capture gave an update from samples
+       that had no correction.
+     - medium
+     - Such a capture cycle voids the segment (``TX_GAP``).
+     - ``config_midsegment``
+   * - V9
+     - The SRAM timing views are typical only, so figures on their paths are
+       not true SS or FF figures.
+     - low
+     - The macros carry a 10% derate, and figures that rest on them are
+       marked as estimates.
+     - Sign-off ``sdc``
+   * - V10
+     - With T = 2 the unused bits of a set word did not read back after a
+       write-back.
+     - low
+     - A write-back writes zeros to every unused bit.
+     - ``stored_sets``
+   * - V11
+     - Outputs between a reset's pin assertion and its synchronized effect
+       were undefined, and a forwarded frame could be cut.
+     - low
+     - The specification gives the edges, and a cut frame is not executed
+       downstream.
+     - ``reset_core``, ``reset_ring``
+   * - V12
+     - ``VOID_CAUSE.INDEX`` could never be set, because a set change voids
+       every segment first.
+     - low
+     - The index comparison and its cause bit were removed. Void counting
+       is specified.
+     - ``set_change_inflight``
+   * - V13
+     - An update can stay in the shadow while adaptation is off.
+     - low
+     - Intended: the shadow waits for the next segment start, and a set
+       change discards it.
+     - ``config_midsegment``
+   * - V14
+     - Several latencies and orders needed by a bench were open.
+     - low
+     - The queued sequence, the start block during a sequence, window writes
+       during a command and the decimator's programming are specified.
+     - ``set_change``
+   * - V15
+     - The LMS engine takes one sample every two cycles, which is 1.5
+       products per cycle at T = 3.
+     - low
+     - No change: the engine forms T products in every cycle in which it
+       takes a sample. Two reads per sample keep the transmit RAM port
+       simple, and the interval that results is derived in the
+       specification.
+     - ``min_interval``

@@ -1,0 +1,479 @@
+Nukus-DPC specification
+=======================
+
+Nukus-DPC sits in one transmit channel between the upconversion datapath and
+the DAC interface. The DAC runs at 8.8 GS/s as four time-interleaved sub-DACs,
+and the block runs at the sample rate over eight, 1.1 GHz. Every core cycle it
+takes eight 16-bit samples, adds a short correction to each one for the
+mismatch of the sub-DACs, and passes the eight results on with a fixed latency.
+In the background it captures a segment of the transmit stream and of the
+feedback ADC stream, lines the two up, and adapts the correction coefficients
+by LMS. Configuration arrives over a daisy-chained register ring on its own
+250 MHz clock.
+
+The block is one flat level, ``nukus_dpc``, implemented on ASAP7 and closed at
+SS, 0.63 V, 100 C. Ports, registers and the order of events that meet on one
+resource are listed in the interface document (``doc/interface.rst``).
+
+Parameters and names
+--------------------
+
+==================  ==========================================================
+Name                Meaning
+==================  ==========================================================
+``TAPS`` (T)        Correction taps per phase, 2 to 4. The design is built
+                    with the value in the Makefile (``TAPS``), see *Size*.
+``clk``             Core clock, 909 ps
+``ring_clk``        Ring clock, 4.0 ns, asynchronous to ``clk``
+``func``            Functional mode
+``shift``           Scan shift mode, both clocks at 10 ns
+==================  ==========================================================
+
+We count time in core cycles. Cycle c ends with rising edge c of ``clk``. An
+input "presented in cycle c" is stable before edge c and sampled by it. A
+registered output "high in cycle c" was set by edge c-1.
+
+Correction filter
+-----------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+Lane i of ``tx_data`` (bits 16i+15 to 16i) carries sample n = 8c+i of cycle c.
+Its phase is p = i mod 4, which is the sub-DAC that it feeds. Every cycle the
+filter takes all eight lanes, whatever the state of the rest of the block.
+
+* h(n) is the upper 12 bits of x(n), ``x(n)[15:4]``, signed.
+* a(p,k) is the filter coefficient of phase p and tap k, the upper ten bits of
+  the 20-bit coefficient c(p,k) of the active set, signed.
+* corr(n) = sum over k = 0 to T-1 of a(p,k) * h(n-k). Products are exact
+  (22 bits), and so is the sum.
+* y(n) = sat16((256 * x(n) + corr(n) + 128) >>> 8), where >>> is the
+  arithmetic shift and sat16 clamps to -32768 and 32767.
+
+A coefficient of 511 therefore corrects by about 12.5% of the sample.
+
+The taps that reach back past lane 0 come from the previous cycle: h(8c+i-k)
+for i-k < 0 is lane 8+i-k of cycle c-1. With T = 3 lanes 6 and 7 feed lanes 0
+and 1, and with T = 4 lanes 5 to 7 feed lanes 0 to 2.
+
+A cycle with ``tx_valid`` low enters the filter as eight zero samples, in the
+history too, because the DAC outputs zero then. ``dac_data`` is zero whenever
+``dac_valid`` is low.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sample presented in cycle c appears on ``dac_data`` in cycle c+5, with
+``dac_valid`` equal to the ``tx_valid`` of cycle c. The latency is exactly 5
+cycles against the limit of 7. The pipeline registers are the input register,
+the products, the carry-save sum, the final add with rounding and saturation,
+and the output register. Throughput is eight samples in every cycle, with no
+stall and no back-pressure.
+
+The sample presented in cycle c is corrected with the coefficients that are
+active in cycle c (*Coefficient sets*). Until the first set is loaded after a
+core reset, and whenever ``CTRL.CORRECT_EN`` is 0, the filter coefficients are
+zero and y(n) = x(n).
+
+After a core reset the history holds zeros.
+
+Coefficient sets
+----------------
+
+Set word
+~~~~~~~~
+
+``u_coef_ram`` holds 64 sets of 256 bits, one per gain and frequency-plan
+state, at address equal to the set index. Coefficient j = p*T + k is stored as
+below, and bits 255 to 240 hold the gain g of the set (unsigned, 1.0 at
+0x8000). Unused bits read back as written and are otherwise ignored.
+
+======  =====================================  ==================================
+T       Coefficient j                          Loaded as
+======  =====================================  ==================================
+2, 3    bits 20j+19 to 20j, all 20 bits        c(p,k) = stored value
+4       bits 15j+14 to 15j, upper 15 bits      c(p,k) = stored value * 32
+======  =====================================  ==================================
+
+With T = 4 a write-back stores c(p,k)[19:5], so the five lower bits of an
+adapted coefficient are lost when the set is written back and loaded again.
+
+Active and shadow sets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The active set sits in flops in the coefficient store, with its index and its
+gain. A shadow set of the same form receives each LMS update. The shadow
+becomes active at the start of the next segment (*Segment operation*), for the
+samples presented in that first cycle, and ``seq_swap`` is high in that cycle.
+
+After a core reset the active set is all zeros with index 0, and the store is
+marked not loaded. ``seq_active_set`` always shows the active index.
+
+Set-change sequence
+~~~~~~~~~~~~~~~~~~~
+
+A set change does not wait for a segment. The sequencer runs one fixed
+sequence when ``CTRL.CORRECT_EN`` is 1 and any of these holds:
+
+* the store is not loaded (after a core reset, or before the first load),
+* ``seq_set`` differs from the active index,
+* a reload command has arrived over the ring (``COEF_CMD`` = 3).
+
+The sequence takes the index from ``seq_set`` when it starts, and then:
+
+1. voids every segment that has not yet updated, clears the accumulators and
+   the shadow's ready flag, and blocks segment starts until it ends;
+2. writes the active set back to its index, only if the store is loaded, the
+   new index differs from the active index, and the ring has not written the
+   active index since that set was loaded;
+3. reads the new set and loads it into the active set and the shadow at once.
+
+The write-back in step 2 keeps adapted coefficients under their own index. It
+is skipped after a reset (the active set is only zeros then) and after a ring
+write to that index (the new values written by the ring must survive), so a
+reload of the same index loads the stored set unchanged.
+
+The sequence has a fixed length. When ``seq_set`` is first presented with a
+new index in cycle t, the new set is active from cycle t+8: the samples
+presented in cycle t+8 are the first to use it, ``seq_swap`` is high in cycle
+t+8, and ``seq_active_set`` shows the new index from cycle t+8. If a ring
+access to ``u_coef_ram`` is in progress when the sequence starts, the sequence
+waits for it, and the new set is active from cycle t+8+W with W at most 3.
+
+A change of ``seq_set`` while a sequence runs is taken by a second sequence
+that starts when the first ends, so its set is active exactly 8 cycles after
+the first one. A reload, and the load after a core reset or while the store
+is not loaded, have the same length, counted from the cycle in which the core
+takes the reload command or the configuration with ``CORRECT_EN`` set: if the
+core takes it in cycle t, the set is active from cycle t+8. While
+``CORRECT_EN`` is 0 no sequence runs and ``seq_set`` is not looked at; the
+sequence runs once the core takes a configuration with ``CORRECT_EN`` set.
+No segment starts while a sequence runs, including the cycle in which its set
+becomes active.
+
+A write-back writes the coefficients as the set word table gives them, the
+active gain in bits 255 to 240, and zeros in every other bit.
+
+Segment operation
+-----------------
+
+The sequencer runs segments while ``CTRL.CORRECT_EN`` and ``CTRL.ADAPT_EN``
+are 1, ``seq_hold`` is low, a set is loaded and no set-change sequence runs.
+Segments alternate between bank 0 and bank 1. Each bank has one transmit RAM
+(``u_tx_ram0``, ``u_tx_ram1``) and one feedback RAM (``u_fb_ram0``,
+``u_fb_ram1``).
+
+Start of a segment
+~~~~~~~~~~~~~~~~~~
+
+A segment on bank b starts in cycle s when all of these hold:
+
+* the conditions above,
+* at least ``INTERVAL`` cycles have passed since the previous segment start,
+* the previous segment's loopback window has closed,
+* bank b has finished the alignment and update of its previous segment,
+* ``DECIM`` is odd and at least 9.
+
+In cycle s ``seq_fb_sync`` is high, and the feedback path restarts its
+decimator on it. The segment latches ``OFFSET``, ``DECIM``, ``FB_DELAY``,
+``STEP``, the active index and the active gain, and uses these values until
+its update has finished, whatever the ring writes meanwhile. If the shadow is
+ready in cycle s, it becomes active for the samples of cycle s and
+``seq_swap`` is high in cycle s.
+
+Capture
+~~~~~~~
+
+The transmit samples presented in cycles s to s+255 are written to
+``u_tx_ram[b]``, cycle s+w as word w (lane i in bits 16i+15 to 16i). A cycle
+in that range with ``tx_valid`` low, or with ``CTRL.CORRECT_EN`` 0 in the
+core, voids the segment (``VOID_CAUSE.TX_GAP``), because its samples did not
+all pass through the active set.
+
+Loopback window
+~~~~~~~~~~~~~~~
+
+In this section k numbers the feedback samples of a segment, and taps are
+numbered j. Let D be the decimation factor (odd, 9 to 255), offset the sample
+offset (0 to 2047) and f the programmed ``FB_DELAY`` (0 to 255). The system
+programs the outside decimator with the same D, and sets f to the loop delay
+in cycles. The feedback path
+delivers its sample k with ``fb_valid`` high in cycle s + f + floor(D*k/8),
+and that sample measures transmit index n(k) = offset + D*k of the segment.
+
+The window is open in cycles s+f to s+f+257 (258 cycles). Every cycle of the
+window with ``fb_valid`` high writes ``fb_data`` to ``u_fb_ram[b]`` at the
+next address k, counting from 0. Addresses stop at 255, and the count goes on.
+The window admits every k with D*k < 8*258, so the expected count is
+
+    N(D) = floor(2063 / D) + 1
+
+which is 230 for D = 9, 138 for D = 15 and 63 for D = 33. It does not depend
+on the offset. When the window closes with a count other than N(D), the
+segment is void and ``VOID_CAUSE.COUNT`` is set. A lost or extra sample
+therefore voids the segment instead of shifting later samples onto the wrong
+taps.
+
+Alignment and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the window has closed and the LMS engine is free, alignment takes the
+feedback samples k = 0 to N(D)-1 in order, one every two cycles. For each
+one it computes n = offset + D*k. A sample with n > 2047 or n < T-1 is
+skipped. Otherwise alignment reads transmit words w-1 and w (w = n >> 3) in
+two cycles, holds the first, and rotates the pair by n mod 8 to give x(n) and
+the taps h(n) to h(n-T+1). Alignment of one segment takes at most 2*N(D)
+cycles, 460 for D = 9.
+
+For each aligned sample, with p = n mod 4:
+
+* r(n) = (g * x(n) + 16384) >>> 15, with g the segment's gain,
+* e = r(n) - fb(k), 18 bits, never saturated,
+* acc(p,j) += e * h(n-j) for j = 0 to T-1 (30-bit products, 40-bit
+  accumulators).
+
+A segment holds at most 230 aligned samples, about 58 per phase, so an
+accumulator cannot overflow.
+
+Update
+~~~~~~
+
+After the last sample, a segment that is not void updates the shadow:
+
+    c'(p,j) = sat20(c(p,j) + (acc(p,j) >>> step))
+
+where c(p,j) is the active coefficient at the time of the update, step is the
+segment's ``STEP`` (values above 39 act as 39), and sat20 clamps to -524288
+and 524287. The shadow takes the new coefficients with the active index and
+gain, and is marked ready. If the shadow is already ready, the update waits
+until it has been swapped or cleared. The accumulators are then cleared, and
+the bank is free. Each segment carries the index of the set that was active at its start.
+Because a set change voids every segment that has not updated, an update
+always applies to the set that was active while its segment was captured,
+and no separate index comparison is needed.
+
+A void segment is not aligned. Its bank is free once its window has closed,
+because the window always runs to its end. ``seq_hold`` and the ``CTRL`` bits
+only stop new starts: segments already started run on.
+
+``STATUS.UPDATES`` counts updates, and ``STATUS.VOIDS`` counts void segments,
+both modulo 256. A segment is counted once, when it first becomes void, and
+two segments voided in one cycle count two. ``VOID_CAUSE`` then holds every
+cause that voided a segment in that cycle.
+
+A ready shadow waits for the next segment start. With ``ADAPT_EN`` cleared
+or ``seq_hold`` high it stays pending, and the next set change discards it.
+
+Minimum interval
+~~~~~~~~~~~~~~~~
+
+The sequencer holds a start until the conditions above hold, so a small
+``INTERVAL`` runs segments at the smallest interval that they allow. Two
+rules bound it. The window of one segment closes f+258 cycles after its start,
+so starts are at least f+258 apart. The LMS engine aligns and updates one
+segment at a time, taking at most 2*N(D) + 4T + 8 cycles, so in steady state
+starts are at least that far apart. For D = 9 and T = 3 the interval is
+therefore at least max(f+258, 480) cycles.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pins. Each one is passed
+through its own reset synchronizer of two flops, for assertion and for
+release alike, so every flop of a domain sees the reset change on the same
+edge. The domain is in reset from the third edge after the pin falls to the
+second edge after it rises, and acts normally from the third edge after it
+rises. Before the third edge after the pin falls, outputs go on as before. The
+first stage of each synchronizer is not scanned. Reset is then an ordinary synchronous path. No
+flop has an asynchronous reset, because the ASAP7 scan flop has none.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` must stay low for at least 24 ``clk`` cycles (21.8 ns), which spans
+five ``ring_clk`` cycles, so that the ring node sees the core in reset and
+returns its handshakes to idle.
+
+During a core reset and after it:
+
+* ``dac_valid`` and ``dac_data`` are zero, the sequencing outputs are zero and
+  ``tx_*``, ``fb_*``, ``seq_set`` and ``seq_hold`` are ignored;
+* the filter history is zero, the active set is zero with index 0 and the
+  store is not loaded, the shadow is not ready, every segment is void and the
+  accumulators are clear;
+* the core's copy of the configuration returns to its reset values;
+* the contents of the SRAMs are kept.
+
+When the core leaves reset the ring node sends the whole configuration again.
+If ``CTRL.CORRECT_EN`` is 1, the set-change sequence then loads set
+``seq_set``.
+
+Ring reset
+~~~~~~~~~~
+
+``ring_rst_n`` must stay low for at least 8 ``ring_clk`` cycles (32 ns).
+
+During a ring reset ``ring_out_valid`` is 0 and ``ring_in_*`` is ignored,
+so a frame that is being forwarded when the reset takes effect is cut short,
+and the next node does not execute it. The
+ring registers return to their reset values. After the reset the ring node
+sends this configuration to the core, so the core also returns to its
+configuration reset values (correction and adaptation off). A coefficient
+command that was in progress is abandoned on the ring side and completed or
+dropped on the core side, and the core's handshakes return to idle.
+
+Both resets together act as a core reset followed by the configuration being
+sent once both domains are out of reset.
+
+Crossings between clocks
+------------------------
+
+``clk`` drives everything except the ring node's own logic, which runs on
+``ring_clk``. Three four-phase request and acknowledge handshakes cross
+between them, each with data held stable while its request is high, and each
+idle at zero on both sides:
+
+==========  =========  =========================================================
+Handshake   Started by Carries
+==========  =========  =========================================================
+config      ring       The whole configuration (``CTRL`` to ``STEP``), to the
+                       core
+coef        ring       A coefficient command, index and 256-bit word to the core,
+                       and the 256-bit word read back
+status      ring       ``STATUS`` fields from the core, requested continuously
+==========  =========  =========================================================
+
+The core side also holds what it returns, the status fields and the word
+read from ``u_coef_ram``, in its own registers from the cycle it raises the
+acknowledge until the request falls. Requests and acknowledges pass through
+two-flop synchronizers. The side that
+receives a request acts only after it has seen that request low once since
+its own reset, so a request left high across a reset is never taken twice.
+The ring side raises a request only when the synchronized acknowledge is low.
+A synchronized core-ready flag, low while the core is in reset, tells the
+ring side to drop its requests and refuse commands.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+The ring carries frames of six bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high:
+
+======  =================================================================
+Byte    Content
+======  =================================================================
+0       Header: bit 7 WRITE, bit 6 DONE, bit 5 REFUSED, bit 4 reserved,
+        bits 3 to 0 HOP
+1       Register address (bytes; registers at multiples of 4)
+2 to 5  Data, least significant byte first
+======  =================================================================
+
+The node forwards every byte it receives to ``ring_out_*`` exactly three
+``ring_clk`` cycles later, changed as follows. A frame that arrives with DONE
+zero and HOP not zero is forwarded with HOP less one and is not executed. A frame that
+arrives with HOP zero and DONE zero is executed by this node and forwarded
+with DONE set, with REFUSED set if the node refused it, and, for a read, with
+the register's value in bytes 2 to 5. A frame that arrives with DONE set is
+forwarded unchanged, whatever its HOP. A cycle with ``ring_in_valid`` low ends a frame, and six
+consecutive bytes with ``ring_in_valid`` high are one frame, so frames may
+follow each other with no gap. A frame that ends before its sixth byte has
+its header changed as above, and a read also carries the register bytes that
+had already left, but nothing is executed: a cut write changes no register.
+An address that is not a multiple of 4 is unmapped.
+Whether a command is refused is decided from the state in the cycle in which
+the header leaves the node, and a refused command is not executed.
+
+Registers
+~~~~~~~~~
+
+The register map is in the interface document. Configuration registers are
+held in the ring node and copied to the core by the config handshake whenever
+one is written, after a ring reset and after the core leaves reset. A write
+during a transfer is sent by the next transfer.
+
+A coefficient command (``COEF_CMD`` = 1 read, 2 write, 3 reload) is refused
+while the previous command is busy or the core is not ready. A write of 0 to
+``COEF_CMD`` does nothing when no command is busy. A command is sent to the core only after every
+configuration transfer pending when it was written has completed, so the core
+always sees configuration and commands in the order in which they were
+written. A reload takes its index from ``seq_set``, not ``COEF_INDEX``, and
+is done once the core has taken it. With ``CORRECT_EN`` 0 in the core a
+reload does nothing. While a command is busy, writes to ``COEF_INDEX`` and
+``COEF_WORD0`` to ``COEF_WORD7`` are refused (REFUSED in the frame header),
+so the word and index that the core uses stay stable. A read command
+overwrites the window when it completes. A read copies set
+``COEF_INDEX`` into ``COEF_WORD0`` to ``COEF_WORD7``; a write stores the
+window to set ``COEF_INDEX``. A ring write to the active index does not change
+the active set, and it marks that index as written for the next set-change
+sequence.
+
+Scan and clock gating
+---------------------
+
+Every flop except the first stages of the synchronizers is replaced by a scan
+flop (ASAP7 ``SDFH``, which has only an inverted output, so chains invert)
+after the floorplan. Chains are stitched by location after global placement,
+one clock domain per chain and at most 400 flops each. ``scan_en`` selects
+shift. In shift mode both clocks run at 10 ns.
+
+Every register group with an enable is clocked through ``dpc_clock_gate``, an
+ASAP7 ICG cell whose test enable is ``scan_en``, so every flop shifts in
+scan mode. The filter pipeline runs every cycle and is not gated.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.5:1, long side east to west, fixed at
+RTL freeze. Transmit samples enter on the west edge and corrected samples
+leave on the east edge, both in lane order. The feedback ADC and sequencing
+pins sit on the south edge, the ring on the north edge, and ``clk`` at the
+centre of the south edge. Signals route on M1 to M7, with M8 and M9 for power.
+
+The figures below are derived in the floorplan section of the integration
+notes (``doc/integration.rst``) from the synthesized netlist.
+
+Clocking
+--------
+
+The core clock has one tree from the south pin. A trunk runs north to the
+middle of the register mass and feeds a balanced tree on M5 to M7 with a
+non-default rule. The SRAM clock pins hang on the register tree. Insertion
+delay must stay at or below 350 ps and skew at or below 80 ps at SS in both
+modes, because the upconversion block and the DAC interface launch and
+capture at our edges with their clocks balanced at the top. The ring clock has
+its own small tree.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, as the
+specification's limits state. The top balances its clocks to our insertion
+delay, which is why that delay is capped at 350 ps. Minimum input and output
+delays are 0. ``rst_n`` and ``ring_rst_n`` are asynchronous inputs into
+their reset synchronizers and are bounded by a maximum delay of one core
+cycle. ``scan_in`` and ``scan_out`` are timed in shift mode only, against
+their chain's clock, with half the 10 ns period outside the block.
+
+=======================================  ==========  ========  ================
+Ports                                    Direction   Budget    Clock
+=======================================  ==========  ========  ================
+``tx_data``, ``tx_valid``                in          360 ps    ``clk``
+``fb_data``, ``fb_valid``                in          455 ps    ``clk``
+``seq_set``, ``seq_hold``                in          455 ps    ``clk``
+``dac_data``, ``dac_valid``              out         410 ps    ``clk``
+``seq_fb_sync``, ``seq_swap``,           out         410 ps    ``clk``
+``seq_active_set``
+``ring_in_data``, ``ring_in_valid``      in          2.0 ns    ``ring_clk``
+``ring_out_data``, ``ring_out_valid``    out         2.0 ns    ``ring_clk``
+=======================================  ==========  ========  ================
+
+The sequencing ports connect to the same south neighbours as the feedback
+ADC, so they take its input budget and the DAC interface's output budget.
+Every input port is driven by ``BUFx4f_ASAP7_75t_L``, and every output port
+drives 4 fF, a short wire into one neighbouring flop. Every port is
+registered directly inside the block, so the budgets leave most of the cycle
+for the wire from the pin to its register.
