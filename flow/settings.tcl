@@ -1,0 +1,98 @@
+# SETUP
+set design nukus_dpc
+set platform $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_L
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG* SDFL*}
+
+# FLOORPLAN
+set utilization 0.54
+set aspect 1.5                      ;# die width over height
+set core_margin 2.16                ;# die edge to core, eight rows
+set row_height 0.27
+set lanes 8
+set max_slice_rows 16                ;# planned rows of one lane slice
+set min_slice_rows 8                 ;# below this the macro row is redesigned
+
+# ROUTING LAYERS
+# M1 carries the cells' own pins and the rails. M8 and M9 carry power alone.
+set signal_layers M2-M7
+set top_signal_layer M7
+set supply_pin_layer M9
+
+# PINS
+set pin_layer_vertical M4           ;# west and east edges
+set pin_layer_horizontal M5         ;# south and north edges
+set edge_pin_pitch 0.192
+set pin_track 0.048                  ;# M4 and M5 track pitch
+
+# MACROS
+# The halo keeps rows off every macro edge. The channels in front of the pins leave room for the
+# hold buffers that every SRAM input needs (about 50 ps at each corner).
+set macro_halo 2.16
+set capture_channel 24.0            ;# between the transmit RAMs, pins facing
+set macro_gap 4.32                  ;# between macros whose facing edges carry no pins
+set macros {
+  u_tx_ram0  fakeram_256x128 MY
+  u_tx_ram1  fakeram_256x128 R0
+  u_fb_ram0  fakeram_256x64  MY
+  u_fb_ram1  fakeram_256x64  MY
+  u_coef_ram fakeram7_64x256 R0
+}
+
+# TAPS
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_pitch 10.8
+
+# SCAN
+set scan_enable scan_en
+set chain_limit 400
+set ring_chains 2                    ;# the highest scan ports, as in constraints/ports.sdc
+set stripe_height 10.8
+set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage {*.stage1_q*}         ;# first flop of every dpc_sync
+
+# SLICES
+# Each register of a lane, its pipeline stage (west to east) and the width of one word.
+set slice_registers {
+  in_q        0 16
+  coef_q      0 10
+  prod_q      1 22
+  hist_q      1 16
+  sum_q       2 24
+  carry_q     2 24
+  fin_q       3 16
+  out_q       4 16
+  valid_q     4 5
+}
+set slice_stages 5
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+
+# CLOCK TREE
+set clock_layers M5-M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 50                ;# at SS, for the 60 ps limit at TT
+set hold_margin 10
+
+# ROUTING
+set routing_adjustment 0.25
+set route_time_limit 2400
+
+# FILL
+set fill_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+  DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+}
