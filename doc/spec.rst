@@ -87,7 +87,7 @@ Set word
 ``u_coef_ram`` holds 64 sets of 256 bits, one per gain and frequency-plan
 state, at address equal to the set index. Coefficient j = p*T + k is stored as
 below, and bits 255 to 240 hold the gain g of the set (unsigned, 1.0 at
-0x8000). Unused bits read back as written and are otherwise ignored.
+0x8000). Unused bits are ignored, and a write-back writes them as zero.
 
 ======  =====================================  ==================================
 T       Coefficient j                          Loaded as
@@ -127,7 +127,7 @@ The sequence takes the index from ``seq_set`` when it starts, and then:
 2. writes the active set back to its index, only if the store is loaded, the
    new index differs from the active index, and the ring has not written the
    active index since that set was loaded;
-3. reads the new set and loads it into the active set and the shadow at once.
+3. reads the new set and loads it into the active set at once.
 
 The write-back in step 2 keeps adapted coefficients under their own index. It
 is skipped after a reset (the active set is only zeros then) and after a ring
@@ -178,8 +178,8 @@ A segment on bank b starts in cycle s when all of these hold:
 In cycle s ``seq_fb_sync`` is high, and the feedback path restarts its
 decimator on it. The segment latches ``OFFSET``, ``DECIM``, ``FB_DELAY``,
 ``STEP``, the active index and the active gain, and uses these values until
-its update has finished, whatever the ring writes meanwhile. If the shadow is
-ready in cycle s, it becomes active for the samples of cycle s and
+its update has finished, whatever the ring writes meanwhile. If the shadow was
+ready two cycles before s, it becomes active for the samples of cycle s and
 ``seq_swap`` is high in cycle s.
 
 Capture
@@ -455,8 +455,10 @@ specification's limits state. The top balances its clocks to our insertion
 delay, which is why that delay is capped at 350 ps. Minimum input and output
 delays are 0. ``rst_n`` and ``ring_rst_n`` are asynchronous inputs into
 their reset synchronizers and are bounded by a maximum delay of one core
-cycle. ``scan_in`` and ``scan_out`` are timed in shift mode only, against
-their chain's clock, with half the 10 ns period outside the block.
+cycle. ``scan_in`` and ``scan_out`` connect to the south neighbours' test logic and
+take the feedback ADC's input budget and the DAC interface's output budget,
+against their chain's clock. The functional port budgets also hold in shift
+mode.
 
 =======================================  ==========  ========  ================
 Ports                                    Direction   Budget    Clock
