@@ -51,3 +51,11 @@ endef
 # The scan shift and unknown-output checks of scripts/checks.mk run four-state on four threads.
 # $(call check_simulate,FILE_LIST,TOP,PARAMETERS,LOG)
 check_simulate = poppy sim --threads 4 $(addprefix -G ,$(3)) -f $(1) --top $(2) > $(4) 2>&1
+
+# SIMULATION OF THE BENCHES
+# $(call simulate,FILE_LIST,TOP,PARAMETERS,PLUSARGS,LOG)
+simulate = poppy sim --threads 4 $(addprefix -G ,$(3)) -f $(1) --top $(2) $(4) > $(5) 2>&1
+
+# Two-state simulation from a random start state of the design's flops and memories.
+# $(call simulate_random,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
+simulate_random = poppy sim --threads 4 --two-state=random:$(3) --two-state-module $(DESIGN) -f $(1) --top $(2) $(4) > $(5) 2>&1
