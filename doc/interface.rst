@@ -3,8 +3,8 @@ Nukus-DPC interface
 
 This document lists what is seen at the ports and registers of ``nukus_dpc``,
 and the outcome wherever two requests can meet on one address or resource.
-Cycle numbering and the arithmetic are those of the specification
-(``doc/spec.rst``).
+Cycle numbering and the arithmetic are those of the Nukus-DPC
+specification.
 
 Ports
 -----

@@ -13,7 +13,7 @@ by LMS. Configuration arrives over a daisy-chained register ring on its own
 
 The block is one flat level, ``nukus_dpc``, implemented on ASAP7 and closed at
 SS, 0.63 V, 100 C. Ports, registers and the order of events that meet on one
-resource are listed in the interface document (``doc/interface.rst``).
+resource are listed in the Nukus-DPC interface document.
 
 Parameters and names
 --------------------
@@ -424,6 +424,16 @@ Every register group with an enable is clocked through ``dpc_clock_gate``, an
 ASAP7 ICG cell whose test enable is ``scan_en``, so every flop shifts in
 scan mode. The filter pipeline runs every cycle and is not gated.
 
+Size
+----
+
+The filter and the LMS engine scale with T, and throughput does not. Trial
+synthesis at T = 2, 3 and 4 gave 16,149, 20,349 and 24,244 cells, all short of
+the 50,000 placed cells of the plan, so the block is built with T = 4, the
+largest accepted value. Its planned size is corrected to the measured one,
+about 26,000 cells at placement and 33,000 after the clock tree and hold
+repair (integration notes, section Size).
+
 Floorplan
 ---------
 
@@ -433,8 +443,8 @@ leave on the east edge, both in lane order. The feedback ADC and sequencing
 pins sit on the south edge, the ring on the north edge, and ``clk`` at the
 centre of the south edge. Signals route on M1 to M7, with M8 and M9 for power.
 
-The figures below are derived in the floorplan section of the integration
-notes (``doc/integration.rst``) from the synthesized netlist.
+The outline, the macro row and the lane slices are derived from the
+synthesized netlist in the integration notes, section Floorplan.
 
 Clocking
 --------

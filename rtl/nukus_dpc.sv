@@ -1,6 +1,6 @@
 // Interleaved-DAC mismatch precorrector with LMS adaptation for one transmit channel.
 module nukus_dpc #(
-  parameter int TAPS = 3,
+  parameter int TAPS = 4,
   localparam int SCAN_CHAINS = 16
 ) (
   input  logic                   clk,
