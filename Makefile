@@ -8,7 +8,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place def cts route gds check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
+.PHONY: all synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -86,11 +86,12 @@ FAST_LIBS := $(strip $(call corner_libs,FF))
 $(eval $(call stage,cts,$(call stage_db,detail_place)))
 $(eval $(call stage,route,$(call stage_db,cts),$(ROUTE_REPAIR_HOOK)))
 $(eval $(call stage,fill,$(call stage_db,route)))
-$(foreach late,cts route fill,$(eval $(call stage_db,$(late)): export FAST_LIBS := $(FAST_LIBS)))
+$(eval $(call stage,eco,$(call stage_db,fill)))
+$(foreach late,cts route fill eco,$(eval $(call stage_db,$(late)): export FAST_LIBS := $(FAST_LIBS)))
 
 PLACED := $(call stage_db,detail_place)
 PLACED_DEF := $(BUILD)/detail_place.def
-$(PLACED_DEF): $(PLACED)
+$(PLACED_DEF): $(PLACED) ;
 
 floorplan: $(call stage_db,pdn)
 	@cat $(BUILD)/reports/floorplan/floorplan.rpt
@@ -102,6 +103,9 @@ def: $(PLACED_DEF)
 
 route: $(call stage_db,fill)
 	@cat $(BUILD)/reports/fill/summary.rpt
+
+eco: $(call stage_db,eco)
+	@cat $(BUILD)/reports/eco/eco.rpt $(BUILD)/reports/eco/summary.rpt
 
 cts: $(call stage_db,cts)
 	@cat $(BUILD)/reports/cts/summary.rpt $(BUILD)/reports/cts/latency.rpt $(BUILD)/reports/cts/skew.rpt
@@ -156,13 +160,123 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # GDS
-# The routed DEF with the cells' layouts merged in, by KLayout.
-ROUTED := $(call stage_db,fill)
-ROUTED_DEF := $(BUILD)/fill.def
+# The final layout is the ECO stage's, which repairs what is left on the routed and filled layout and
+# passes it on unchanged where nothing fails. Its DEF is merged with the cells' layouts by KLayout.
+ROUTED := $(call stage_db,eco)
+ROUTED_DEF := $(BUILD)/eco.def
+FINAL_NETLIST := $(BUILD)/eco.v
 GDS := $(BUILD)/$(DESIGN).gds
-$(ROUTED_DEF): $(ROUTED)
+$(ROUTED_DEF): $(ROUTED) ;
 $(GDS): $(ROUTED_DEF) flow/gds.py
 	GDS_DEF=$< GDS_OUT=$@ CELL_GDS="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  klayout -zz -r flow/gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 gds: $(GDS)
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, Liberty and SPEF at SS and FF, and the constraints by mode, all from the
+# final layout. Every view is written in a session of its own, so each Liberty file holds one corner.
+HANDOFF := build/handoff
+$(eval $(call stamp,handoff,$(ROUTED) $(GDS) flow/views.tcl $(CONSTRAINTS),$(SLOW_LIBS) $(FAST_LIBS)))
+
+# $(call view,KIND,CORNER,MODE,LIBRARIES)
+define view
+	STAGE_IN=$(ROUTED) VIEW_OUT=$(HANDOFF) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_LIBS="$(4)" \
+	  $(LAYOUT) -log $(HANDOFF)/logs/$(1)_$(2)_$(3).log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+$(HANDOFF)/views.done: $(STAMPS)/handoff.sha
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/gds
+	$(call view,abstract,SS,func,$(SLOW_LIBS))
+	$(call view,timing,SS,func,$(SLOW_LIBS))
+	$(call view,timing,FF,func,$(FAST_LIBS))
+	$(call view,sdc,SS,func,$(SLOW_LIBS))
+	$(call view,sdc,SS,shift,$(SLOW_LIBS))
+	cp $(GDS) $(HANDOFF)/gds/
+	@touch $@
+
+handoff: $(HANDOFF)/views.done
+	@find $(HANDOFF) -type f ! -path '*/logs/*' ! -name views.done | sort
+
+# The views are read back as a top reads them, in a fresh OpenROAD session.
+handoff-check: $(HANDOFF)/views.done flow/views_check.tcl
+	VIEW_OUT=$(HANDOFF) openroad -no_splash -exit flow/views_check.tcl > $(HANDOFF)/logs/check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|lef)' $(HANDOFF)/logs/check.log; \
+	  if grep -E 'WARNING|ERROR|Error' $(HANDOFF)/logs/check.log; then exit 1; fi; exit $$status
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, after every level is rebuilt and the views are written
+# and read back. OWN_CHECK_TARGETS names the project's own checks that belong to it; make -k runs all of
+# them even where the run fails.
+OWN_CHECK_TARGETS ?=
+SIGNOFF_LOG := $(BUILD)/logs/signoff.log
+
+signoff-run: $(GDS) $(NETLIST) handoff-check
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
+	  grep -E '^(FAIL|ERROR|OPEN)|^ +(fail|error) ' $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG); exit $$status
+
+signoff: signoff-run $(OWN_CHECK_TARGETS)
+
+# OWN CHECKS
+# The targets that sign-off does not measure, on the routed layout.
+include scripts/checks.mk
+
+# VERIFICATION
+# The bench and its mutants are judged by sign-off. The filter comparison and the runs from random
+# start states are the project's own.
+VERIFY := build/verify
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+BENCH_RUNS := workload core_reset ring_reset both_resets
+FILTER_TAPS := 2 3 4
+
+.PHONY: bench filter-compare filter-compare-bad bench-random ci
+
+bench:
+	@mkdir -p $(VERIFY)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/bench > $(VERIFY)/bench.log 2>&1 \
+	  || { grep -E '^(FAIL|ERROR)|^ +(fail|error)' $(VERIFY)/bench.log; exit 1; }
+	@grep -E '^(PASS|N/A|SIGNOFF)|survivor' $(VERIFY)/bench.log
+
+$(VERIFY)/filter.f: $(RTL) tb/dpc_model_pkg.sv tests/filter_compare_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' tb/dpc_model_pkg.sv rtl/dpc_lane.sv rtl/dpc_filter.sv tests/filter_compare_tb.sv > $@
+
+filter-compare: $(VERIFY)/filter.f
+	@for taps in $(FILTER_TAPS); do \
+	  $(call simulate,$<,filter_compare_tb,TAPS=$$taps,+seed=1,$(VERIFY)/filter_t$$taps.log); \
+	  tail -1 $(VERIFY)/filter_t$$taps.log | grep -q '^BENCH PASS' || { echo "filter comparison failed at TAPS=$$taps"; tail -3 $(VERIFY)/filter_t$$taps.log; exit 1; }; \
+	  echo "TAPS=$$taps: BENCH PASS"; \
+	done
+
+$(VERIFY)/bench.f: $(RTL) $(wildcard models/*.sv) tb/dpc_model_pkg.sv tb/nukus_dpc_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' models/*.sv $(RTL) tb/dpc_model_pkg.sv tb/nukus_dpc_tb.sv > $@
+
+bench-random: $(VERIFY)/bench.f
+	@for run in $(BENCH_RUNS); do for seed in 1 2; do \
+	  $(call simulate_random,$<,nukus_dpc_tb,$$seed,+test=$$run +seed=$$seed,$(VERIFY)/random_$$run.$$seed.log); \
+	  tail -1 $(VERIFY)/random_$$run.$$seed.log | grep -q '^BENCH PASS' || { echo "$$run from random start $$seed failed"; tail -3 $(VERIFY)/random_$$run.$$seed.log; exit 1; }; \
+	  echo "$$run from random start $$seed: BENCH PASS"; \
+	done; done
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the summary counts them.
+CI_STEPS := bench filter-compare filter-compare-bad bench-random xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken early
+
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The broken copy drops the rounding constant of every lane, and the comparison must fail on it.
+filter-compare-bad: $(VERIFY)/filter.f
+	@mkdir -p $(VERIFY)/bad
+	sed "s/8'h80}/8'h00}/" rtl/dpc_lane.sv > $(VERIFY)/bad/dpc_lane.sv
+	@cmp -s rtl/dpc_lane.sv $(VERIFY)/bad/dpc_lane.sv && { echo "the rounding constant was not found"; exit 1; } || true
+	sed 's|^rtl/dpc_lane.sv|$(VERIFY)/bad/dpc_lane.sv|' $< > $(VERIFY)/bad/filter.f
+	@$(call simulate,$(VERIFY)/bad/filter.f,filter_compare_tb,TAPS=3,+seed=1,$(VERIFY)/bad/filter.log) || true
+	@if tail -1 $(VERIFY)/bad/filter.log | grep -q '^BENCH PASS'; then echo "the comparison passed a filter without rounding"; exit 1; fi
+	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/filter.log

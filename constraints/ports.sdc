@@ -1,5 +1,9 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
+# The block's Liberty views are written without the drivers (TIMING_VIEWS), since the top's own
+# cells drive the ports there and the views would count these in every arc.
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -10,22 +10,45 @@ foreach inst [$block getInsts] {
   if {[clock_source [$pin getNet]] ne {clk 0}} {
     error "[$inst getName] is not clocked by the ungated core clock"
   }
-  dict set sram_clocks [$inst getName] [$pin getNet]
+  lappend sram_clocks $pin
   $pin disconnect
 }
 
+# TRUNK
+# The clock port on the south edge feeds one buffer at the middle of the core clock's registers,
+# and the balanced tree grows from there.
+set sum_x 0.0
+set sum_y 0.0
+set registers 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+  if {[lindex [clock_source [$clock_pin getNet]] 0] ne "clk"} continue
+  lassign [$clock_pin getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  incr registers
+}
+set trunk_x [expr {$sum_x / $registers / $dbu}]
+set trunk_y [expr {$sum_y / $registers / $dbu}]
+set trunk [insert_buffer -buffer_cell $clock_root_buffer -net [[$block findBTerm clk] getNet] \
+  -location [list $trunk_x $trunk_y] -buffer_name clk_trunk -net_name clk_trunk]
+puts [format "clock trunk %s at %.1f %.1f um, the mean of %d registers" [get_full_name $trunk] $trunk_x $trunk_y $registers]
+
 # TREE
-# Clock wires are estimated on M5, where the tree runs, and its upper levels get double width and spacing.
+# Clock wires are estimated on M5, where the tree runs. The tree builder's own rule is left off, and
+# every net above the leaves gets the wide rule below: twice the spacing on M5 to M7, and the
+# narrowest width above the least that the LEF's width tables allow.
 set_wire_rc -clock -layer M5
-create_ndr -name clock_double -width [list $clock_layers *2] -spacing [list $clock_layers *2]
+create_ndr -name clock_wide -width $clock_ndr_width -spacing {M5:M7 *2}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew -apply_ndr half
+  -max_slew $clock_max_slew -apply_ndr none
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the ungated leaf net of the core clock whose driver stands nearest,
-# through a buffer of its own beside that driver, so the wire to the SRAM slows no register's clock.
-set leaves {}
+# LEAVES
+# A leaf is a buffer of the ungated core tree that drives register clock pins. The nets that feed the
+# leaves are where the SRAMs hang.
+set leaf_feeds {}
 foreach net [$block getNets] {
   set driver ""
   set registers 0
@@ -37,32 +60,105 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || !$registers || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  if {[clock_source $net] eq {clk 0}} {
-    lappend leaves $driver
+  if {[clock_source $net] ne {clk 0}} continue
+  set feed [[[$driver getInst] findITerm A] getNet]
+  if {[lsearch -exact $leaf_feeds $feed] < 0} {
+    lappend leaf_feeds $feed
   }
 }
-dict for {name net} $sram_clocks {
-  set pin [[$block findInst $name] findITerm clk]
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin gets a buffer of its own just outside the macro, fed from a net that feeds
+# leaves, so the SRAM takes the place of one more leaf. Of the nearest such nets and the tree's
+# buffer sizes, the pair whose SRAM arrival lies nearest the middle of the registers' arrivals stays.
+estimate_parasitics -placement
+set earliest 1e9
+set latest -1e9
+foreach pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  set earliest [expr {min($earliest, $arrival)}]
+  set latest [expr {max($latest, $arrival)}]
+}
+set target [expr {($earliest + $latest) / 2}]
+puts [format "registers of clk arrive from %.1f to %.1f ps" $earliest $latest]
+
+proc beside_macro {pin} {
+  set box [[$pin getInst] getBBox]
   lassign [$pin getAvgXY] found x y
-  set best {}
-  foreach leaf $leaves {
-    lassign [$leaf getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance [$leaf getNet]]
-    }
+  set step [expr {round(($::macro_halo + 0.5) * $::dbu)}]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$box xMin] - $step}] }
+    1 { set x [expr {[$box xMax] + $step}] }
+    2 { set y [expr {[$box yMin] - $step}] }
+    3 { set y [expr {[$box yMax] + $step}] }
   }
-  set leaf_net [lindex $best 1]
-  $pin connect $leaf_net
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found leaf_x leaf_y
-    }
-  }
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
-    -location [list [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]]
-  puts [format "%s clk joins %s, %.1f um from its driver" $name [$leaf_net getName] [expr {[lindex $best 0] / double($dbu)}]]
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
+
+proc distance_to_net {net x y} {
+  set nearest 1e9
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest [expr {min($nearest, abs($pin_x / double($::dbu) - $x) + abs($pin_y / double($::dbu) - $y))}]
+  }
+  return $nearest
+}
+
+proc hang {pin net cell location} {
+  set name [[$pin getInst] getName]
+  $pin connect $net
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [list $name/clk] -location $location \
+    -buffer_name sram_clock -net_name sram_clock]
+  estimate_parasitics -placement
+  list [$::block findInst [get_full_name $buffer]] [get_property [get_pins $name/clk] arrival_max_rise]
+}
+
+proc unhang {pin buffer} {
+  set net [$pin getNet]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+set report [open $reports/sram_clocks.rpt w]
+foreach pin $sram_clocks {
+  set location [beside_macro $pin]
+  set nearest [lsort -real -index 0 [lmap net $leaf_feeds {list [distance_to_net $net {*}$location] $net}]]
+  set best {}
+  foreach entry [lrange $nearest 0 [expr {$sram_feed_choices - 1}]] {
+    foreach cell $clock_buffers {
+      lassign [hang $pin [lindex $entry 1] $cell $location] buffer arrival
+      unhang $pin $buffer
+      set miss [expr {abs($arrival - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss [lindex $entry 1] $cell $arrival [lindex $entry 0]]
+      }
+    }
+  }
+  lassign $best miss net cell arrival distance
+  hang $pin $net $cell $location
+  puts $report [format "%s clk %.1f ps, %s on %s, %.1f um away" [[$pin getInst] getName] $arrival $cell [$net getName] $distance]
+}
+close $report
+
+# TREE RULE
+# Every clock net that reaches no register pin directly is part of the trunk or a branch.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 && [llength [$net getITerms]] > 1} {
+    assign_ndr -ndr clock_wide -net [$net getName]
+    incr ruled
+  }
+}
+puts "clock_wide on $ruled clock nets"
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the mean arrival at the registers, so the constraints are read again

@@ -6,17 +6,33 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# STRAP OFFSETS
+# A set of straps is centred in the core, so the rows at both edges lie as near a strap as those in
+# the middle. The lane band along the north edge draws the most current.
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+proc centred {span pitch width spacing} {
+  set set_width [expr {2 * $width + $spacing}]
+  set sets [expr {int(floor(($span - $set_width) / $pitch)) + 1}]
+  expr {round(($span - ($sets - 1) * $pitch - $set_width) / 2 / 0.001) * 0.001}
+}
+
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6, and a mesh on M7 to M9 whose M9 straps are the
 # block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch [expr {2 * $strap_pitch}] -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {2 * $strap_pitch}] -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {2 * $strap_pitch}] -offset 2.0
+foreach {layer width spacing pitch span} [list \
+    M5 0.12 0.072 $strap_pitch $core_width \
+    M6 0.288 0.096 $m6_pitch $core_height \
+    M7 0.544 0.192 $mesh_pitch $core_width \
+    M8 1.6 1.0 $mesh_pitch $core_height \
+    M9 1.6 1.0 $supply_pin_pitch $core_width] {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset [centred $span $pitch $width $spacing]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,5 +50,25 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# FEED POINTS
+# The top joins the block's M9 straps where they leave the core at its north and south edges, so
+# sign-off feeds each supply there (power.sources in the sign-off configuration).
+set report [open $reports/supply_sources.rpt w]
+foreach net {VDD VSS} {
+  set points {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $supply_pin_layer} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set half [expr {[$box getDX] / 2.0 / $dbu}]
+      foreach y [list [expr {[$box yMin] / double($dbu) + $half}] [expr {[$box yMax] / double($dbu) - $half}]] {
+        lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer $x $y]
+      }
+    }
+  }
+  puts $report "sources.$net = \[[join $points {, }]\]"
+}
+close $report
 
 write_db $stage_out

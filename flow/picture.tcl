@@ -5,11 +5,17 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # VIEW
-# The grid's wires are dropped from this copy, since display controls need the interactive viewer.
+# The grid's wires and its M9 supply pins are dropped from this copy, since display controls need the
+# interactive viewer.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
+    }
+    foreach term [$net getBTerms] {
+      foreach pin [$term getBPins] {
+        odb::dbBPin_destroy $pin
+      }
     }
   }
 }

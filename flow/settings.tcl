@@ -47,7 +47,10 @@ set tap_distance 25
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_pitch 10.8
+set strap_pitch 10.8                 ;# M5
+set m6_pitch 5.4
+set mesh_pitch 10.8                  ;# M7 and M8
+set supply_pin_pitch 5.4             ;# M9
 
 # SCAN
 set scan_enable scan_en
@@ -78,9 +81,10 @@ set place_seed 1
 
 # CLOCK TREE
 set clock_layers M5-M7
+set clock_ndr_width {M5 0.12 M6:M7 0.16}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_feed_choices 4              ;# nearest leaf-feeding nets tried for each SRAM clock pin
 set clock_max_skew 40
 set clock_max_slew 50                ;# at SS, for the 60 ps limit at TT
 set hold_margin 10
@@ -96,3 +100,8 @@ set fill_cells {
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
   DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 }
+
+# ECO
+# The last repair on the routed layout aims at the sign-off limits, with the flow's hold margin.
+set eco_setup_margin 0
+set eco_hold_margin $hold_margin
