@@ -1,0 +1,2516 @@
+// Self-checking top-level testbench of nukus_dpc against the reference model.
+`timescale 1ns/1ps
+module nukus_dpc_tb;
+  import dpc_model_pkg::*;
+
+  // BENCH CONSTANTS
+  localparam real RING_PERIOD_NS = 4.0;
+  localparam real RING_PHASE_NS = 1.37;        // keeps the ring edges away from the core edges
+  localparam int CORE_RESET_CYCLES = 24;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int CONFIG_BOUND = 160;           // core cycles from a ring write to its use in the core
+  localparam int RESEND_BOUND = 240;           // core cycles from a reset release to the configuration in the core
+  localparam int SECOND_SEQUENCE_BOUND = 20;
+  localparam int START_SLACK = 4;
+  localparam int ENGINE_MARGIN = 4;
+  localparam int SHOWN = 5;
+  localparam int HISTORY = 4096;
+  localparam int RECORD = 64;
+  localparam int POLLS = 60;
+  localparam longint NEVER = 64'sd1 <<< 60;
+  localparam real WATCHDOG_NS = 400000.0;
+
+  // CHECK KINDS
+  localparam int CHECK_DAC = 0;
+  localparam int CHECK_SEQUENCE = 1;
+  localparam int CHECK_RING = 2;
+  localparam int CHECK_REGISTER = 3;
+  localparam int CHECK_COEF = 4;
+  localparam int CHECK_RESET = 5;
+  localparam int CHECK_BENCH = 6;
+  localparam int CHECK_KINDS = 7;
+
+  // TRANSMIT DATA STYLES
+  localparam int DATA_SIGNAL = 0;
+  localparam int DATA_FULL = 1;
+  localparam int DATA_EXTREME = 2;
+
+  // ACTIONS AT THE END OF A FRAME
+  localparam int ACTION_NONE = 0;
+  localparam int ACTION_CONFIG = 1;
+  localparam int ACTION_RELOAD = 2;
+  localparam int ACTION_COEF = 3;
+
+  // VOID CAUSE EXPECTATIONS
+  localparam int VOID_NONE = 0;
+  localparam int VOID_EXACT = 1;
+  localparam int VOID_SET_CHANGE = 2;
+  localparam int VOID_UNKNOWN = 3;
+
+  // DAC MISMATCH
+  // Gain of each sub-DAC in units of 1/1024, and its offset in LSB.
+  localparam int DAC_GAIN [4] = '{1034, 1016, 1028, 1021};
+  localparam int DAC_OFFSET [4] = '{12, -7, 3, -15};
+
+  typedef struct {
+    int ctrl;
+    int interval;
+    int fb_delay;
+    int offset;
+    int decim;
+    int step;
+  } config_t;
+
+  // PORTS
+  logic         clk;
+  logic         rst_n;
+  logic [127:0] tx_data;
+  logic         tx_valid;
+  logic [127:0] dac_data;
+  logic         dac_valid;
+  logic [15:0]  fb_data;
+  logic         fb_valid;
+  logic [5:0]   seq_set;
+  logic         seq_hold;
+  logic         seq_fb_sync;
+  logic         seq_swap;
+  logic [5:0]   seq_active_set;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic [7:0]   ring_in_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+
+  nukus_dpc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tx_data        (tx_data),
+    .tx_valid       (tx_valid),
+    .dac_data       (dac_data),
+    .dac_valid      (dac_valid),
+    .fb_data        (fb_data),
+    .fb_valid       (fb_valid),
+    .seq_set        (seq_set),
+    .seq_hold       (seq_hold),
+    .seq_fb_sync    (seq_fb_sync),
+    .seq_swap       (seq_swap),
+    .seq_active_set (seq_active_set),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       ()
+  );
+
+  // RUN STATE
+  string     test_name;
+  int        seed;
+  real       clk_period_ns;
+  dpc_random random;
+  int        taps;
+  bit        bench_ready;
+  bit        trace;
+  int        fail_count [CHECK_KINDS];
+  string     first_failure;
+
+  // CORE DOMAIN STATE
+  longint cycle;
+  bit     core_sync1;
+  bit     core_sync2;
+  bit     core_reset_edge;
+  bit     core_in_reset;
+  bit     core_armed;
+  longint core_release;
+
+  // requests from the test thread, applied on the next falling edge
+  bit     rst_n_request;
+  int     seq_set_request;
+  bit     seq_hold_request;
+  bit     tx_enable;
+  int     tx_style;
+  int     tx_gap_permille;
+  longint tx_gap_cycle;
+  int     fb_mute_number;
+  int     fb_drop_number;
+  int     fb_drop_k;
+  int     fb_extra_number;
+  int     fb_extra_delta;
+
+  int         seq_set_value;
+  logic [7:0] hold_history;                    // seq_hold of earlier cycles, newest in bit 0
+
+  // filter model
+  logic [127:0] history;
+  bit           exp_valid [8];
+  logic [127:0] exp_first [8];
+  logic [127:0] exp_second [8];
+  bit           exp_ambiguous [8];
+  bit           enable_switched;
+  logic [127:0] dac_seen [HISTORY];
+
+  // coefficient store
+  dpc_set      active;
+  bit          loaded;
+  bit          active_written;
+  dpc_coef_ram ram;
+
+  // set-change sequence
+  bit     load_expected;
+  int     load_index;
+  longint load_lo;
+  longint load_hi;
+  longint load_void_until;
+  longint load_block_from;
+  bit     load_late_reported;
+  dpc_set late_head;
+  longint late_head_until;
+  bit     late_head_either;
+
+  // updates waiting for a swap, oldest first
+  dpc_set pending [$];
+  longint pending_earliest [$];
+  longint pending_done_by [$];
+  int     pending_bank [$];
+
+  // segments whose window has not closed
+  dpc_segment segments [$];
+  int     started;
+  int     starts_seen;
+  int     updates_sure;
+  int     updates_either;
+  int     void_kind;
+  int     void_value;
+  bit     have_last_start;
+  longint last_start;
+  int     last_fb_delay;
+  int     next_bank;
+  longint bank_free_lower [2];
+  longint bank_free_upper [2];
+  longint engine_free_by;
+  bit     check_start_due;
+  int     due_count;
+  bit     due_reported;
+
+  // feedback ADC path
+  bit         fb_running;
+  longint     fb_origin;
+  int         fb_k;
+  dpc_segment fb_segment;
+
+  // configuration
+  config_t cfg_ring;
+  config_t cfg_staged;
+  config_t cfg_old;
+  config_t cfg_new;
+  bit      cfg_changing;
+  longint  cfg_lo;
+  longint  cfg_hi;
+
+  // coefficient commands in the core
+  longint coef_busy_lo;
+  longint coef_busy_hi;
+
+  // counts for the run summary
+  int count_samples;
+  int count_loads;
+  int count_swaps;
+  int count_updates;
+  int count_voids;
+  int count_frames;
+  int count_sets;
+  int count_status;
+
+  // figures
+  longint first_in;
+  longint first_out;
+  bit     measuring;
+  longint measured_cycles;
+  longint measured_samples;
+
+  // RING DOMAIN STATE
+  longint     ring_cycle;
+  bit         ring_sync1;
+  bit         ring_sync2;
+  bit         ring_reset_edge;
+  bit         ring_in_reset;
+  bit         ring_armed;
+  bit         ring_rst_n_request;
+  bit         queue_valid [$];
+  logic [7:0] queue_data [$];
+  bit         rec_in_valid [RECORD];
+  logic [7:0] rec_in_data [RECORD];
+  bit         rec_functional [RECORD];
+  logic [7:0] frame_in [6];
+  logic [7:0] frame_out [6];
+  int         frame_length;
+  int         ring_replies;
+  logic [47:0] reply_frame;
+  int         reply_length;
+  longint     frame_end_cycle;
+  longint     frame_end_ring;
+  int         frame_action;
+
+  // REPORTING
+  function automatic string kind_name(int kind);
+    case (kind)
+      CHECK_DAC:      return "dac";
+      CHECK_SEQUENCE: return "sequence";
+      CHECK_RING:     return "ring";
+      CHECK_REGISTER: return "register";
+      CHECK_COEF:     return "coefficient";
+      CHECK_RESET:    return "reset";
+      default:        return "bench";
+    endcase
+  endfunction
+
+  function automatic void fail(int kind, string message);
+    fail_count[kind] = fail_count[kind] + 1;
+    if (first_failure == "") begin
+      first_failure = $sformatf("%s check at cycle %0d: %s", kind_name(kind), cycle, message);
+    end
+    if (fail_count[kind] <= SHOWN) begin
+      $display("MISMATCH %s cycle %0d ring %0d: %s", kind_name(kind), cycle, ring_cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    if (trace) begin
+      $display("NOTE cycle %0d ring %0d: %s", cycle, ring_cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    string counts;
+    total = 0;
+    counts = "";
+    for (int kind = 0; kind < CHECK_KINDS; kind++) begin
+      total = total + fail_count[kind];
+      if (fail_count[kind] > 0) begin
+        counts = {counts, $sformatf(" %s %0d", kind_name(kind), fail_count[kind])};
+      end
+    end
+    $display("run %s seed %0d: %0d core cycles, %0d samples checked, %0d segments, %0d updates, %0d voids, %0d swaps",
+             test_name, seed, cycle, count_samples, starts_seen, count_updates, count_voids, count_swaps);
+    $display("run %s seed %0d: %0d set changes, %0d ring frames, %0d sets read back, %0d status checks, %0d mismatches",
+             test_name, seed, count_loads, count_frames, count_sets, count_status, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s:%s; first: %s", test_name, counts, first_failure);
+    end
+    $finish;
+  endtask
+
+  // SMALL HELPERS
+  function automatic config_t config_reset();
+    config_t value;
+    value.ctrl = 0;
+    value.interval = 'h400;
+    value.fb_delay = 0;
+    value.offset = 0;
+    value.decim = 9;
+    value.step = 16;
+    return value;
+  endfunction
+
+  function automatic bit starts_allowed(config_t value);
+    return value.ctrl == 3 && decim_valid(value.decim);
+  endfunction
+
+  function automatic bit may_start();
+    return starts_allowed(cfg_old) || (cfg_changing && starts_allowed(cfg_new));
+  endfunction
+
+  function automatic int interval_low();
+    if (cfg_changing && cfg_new.interval < cfg_old.interval) begin
+      return cfg_new.interval;
+    end
+    return cfg_old.interval;
+  endfunction
+
+  function automatic bit correct_on();
+    return cfg_changing ? cfg_new.ctrl[0] : cfg_old.ctrl[0];
+  endfunction
+
+  function automatic int slot_of(longint value);
+    return int'(((value % 8) + 8) % 8);
+  endfunction
+
+  function automatic longint later(longint first, longint second);
+    return (first > second) ? first : second;
+  endfunction
+
+  function automatic logic [127:0] make_word(int style);
+    logic [127:0] word;
+    for (int i = 0; i < 8; i++) begin
+      case (style)
+        DATA_FULL: begin
+          word[16*i +: 16] = 16'(random.next());
+        end
+        DATA_EXTREME: begin
+          // 0x4000 with an odd gain puts g * x exactly half-way for the rounding of r(n)
+          case (random.range(0, 7))
+            0, 1:    word[16*i +: 16] = 16'h8000;
+            2, 3:    word[16*i +: 16] = 16'h7FFF;
+            4:       word[16*i +: 16] = 16'h4000;
+            5:       word[16*i +: 16] = 16'hC000;
+            default: word[16*i +: 16] = 16'(random.next());
+          endcase
+        end
+        default: begin
+          word[16*i +: 16] = 16'(random.range(-24000, 24000));
+        end
+      endcase
+    end
+    return word;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    real high_ns;
+    clk_period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(clk_period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_PHASE_NS);
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    end
+  end
+
+  // RESET SYNCHRONIZER MIRRORS
+  // Two flops as in the specification: the third edge after the pin falls is the first reset edge.
+  always @(posedge clk) begin
+    core_reset_edge = !core_sync2;
+    core_sync2 = core_sync1;
+    core_sync1 = rst_n;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_reset_edge = !ring_sync2;
+    ring_sync2 = ring_sync1;
+    ring_sync1 = ring_rst_n;
+  end
+
+  // CORE DOMAIN
+  // Every falling edge: reset effects, outputs of this cycle, sequencing events, inputs, then the model.
+  always @(negedge clk) begin
+    if (bench_ready) begin
+      core_step();
+    end
+  end
+
+  function automatic void core_step();
+    cycle = cycle + 1;
+    if (cfg_changing && cycle > cfg_hi) begin
+      cfg_old = cfg_new;
+      cfg_changing = 0;
+    end
+    if (core_reset_edge) begin
+      core_reset_effects();
+    end
+    check_core_outputs();
+    if (!core_reset_edge && core_armed) begin
+      sequencing();
+    end
+    drive_core_inputs();
+    model_cycle();
+    timed_checks();
+  endfunction
+
+  function automatic void clear_slot(longint sample_cycle);
+    int slot;
+    slot = slot_of(sample_cycle);
+    exp_valid[slot] = 1'b0;
+    exp_first[slot] = '0;
+    exp_second[slot] = '0;
+    exp_ambiguous[slot] = 1'b0;
+  endfunction
+
+  function automatic void clear_pending();
+    pending.delete();
+    pending_earliest.delete();
+    pending_done_by.delete();
+    pending_bank.delete();
+  endfunction
+
+  function automatic void core_reset_effects();
+    for (int i = 1; i <= FILTER_LATENCY; i++) begin
+      clear_slot(cycle - i);
+    end
+    history = '0;
+    if (!core_in_reset) begin
+      note("core reset");
+      core_in_reset = 1'b1;
+      active.clear();
+      loaded = 1'b0;
+      active_written = 1'b0;
+      clear_pending();
+      segments.delete();
+      started = 0;
+      updates_sure = 0;
+      updates_either = 0;
+      void_kind = VOID_NONE;
+      void_value = 0;
+      have_last_start = 1'b0;
+      next_bank = 0;
+      bank_free_lower[0] = 0;
+      bank_free_lower[1] = 0;
+      bank_free_upper[0] = 0;
+      bank_free_upper[1] = 0;
+      engine_free_by = 0;
+      load_expected = 1'b0;
+      late_head_until = -1;
+      cfg_old = config_reset();
+      cfg_new = cfg_old;
+      cfg_changing = 1'b0;
+      due_count = 0;
+    end
+  endfunction
+
+  function automatic void release_effects();
+    note("core leaves reset");
+    core_in_reset = 1'b0;
+    core_release = cycle;
+    cfg_old = config_reset();
+    cfg_new = cfg_ring;
+    cfg_changing = 1'b1;
+    cfg_lo = cycle;
+    cfg_hi = ring_in_reset ? NEVER : cycle + RESEND_BOUND;
+    enable_switched = 1'b0;
+    if (cfg_ring.ctrl[0]) begin
+      expect_load_window(cycle + SET_CHANGE_CYCLES, cfg_hi + SET_CHANGE_CYCLES + SET_CHANGE_WAIT);
+    end
+  endfunction
+
+  // OUTPUT CHECKS
+  function automatic void check_core_outputs();
+    int slot;
+    logic [127:0] expected;
+    if (!core_armed) begin
+      if (cycle < 4) begin
+        return;
+      end
+      core_armed = 1'b1;
+    end
+
+    if ($isunknown({dac_valid, dac_data, seq_fb_sync, seq_swap, seq_active_set})) begin
+      fail(CHECK_RESET, $sformatf("unknown value on a core output: dac_valid %b seq_fb_sync %b seq_swap %b seq_active_set %b",
+                                  dac_valid, seq_fb_sync, seq_swap, seq_active_set));
+    end
+    if (core_reset_edge && (seq_fb_sync !== 1'b0 || seq_swap !== 1'b0 || seq_active_set !== 6'd0)) begin
+      fail(CHECK_RESET, "sequencing outputs not zero during the core reset");
+    end
+
+    // corrected samples, latency 5
+    slot = slot_of(cycle - FILTER_LATENCY);
+    if (exp_ambiguous[slot] && !enable_switched && exp_second[slot] != exp_first[slot] &&
+        dac_valid === 1'b1 && dac_data === exp_second[slot]) begin
+      note("correction switched");
+      enable_switched = 1'b1;
+      if (cfg_changing) begin
+        cfg_old = cfg_new;
+        cfg_changing = 1'b0;
+      end
+    end
+    expected = (exp_ambiguous[slot] && enable_switched) ? exp_second[slot] : exp_first[slot];
+    if (exp_valid[slot]) begin
+      count_samples = count_samples + LANES;
+    end
+    if (dac_valid !== exp_valid[slot] || dac_data !== expected) begin
+      fail(CHECK_DAC, $sformatf("dac_valid %b dac_data %h, expected %b %h", dac_valid, dac_data, exp_valid[slot], expected));
+    end
+    dac_seen[cycle % HISTORY] = (dac_valid === 1'b1) ? dac_data : '0;
+
+    if (dac_valid === 1'b1 && first_out < 0) begin
+      first_out = cycle;
+    end
+    if (measuring) begin
+      measured_cycles = measured_cycles + 1;
+      if (dac_valid === 1'b1) begin
+        measured_samples = measured_samples + LANES;
+      end
+    end
+  endfunction
+
+  // SEQUENCING EVENTS
+  function automatic void sequencing();
+    bit is_load;
+    is_load = 1'b0;
+    if (seq_swap === 1'b1) begin
+      if (load_expected && (seq_fb_sync !== 1'b1 || cycle >= load_lo)) begin
+        if (cycle < load_lo || cycle > load_hi) begin
+          fail(CHECK_SEQUENCE, $sformatf("set %0d became active in cycle %0d, expected from %0d to %0d",
+                                         load_index, cycle, load_lo, load_hi));
+        end
+        is_load = 1'b1;
+      end else if (seq_fb_sync !== 1'b1) begin
+        fail(CHECK_SEQUENCE, "seq_swap high with no segment start and no set change due");
+      end
+    end
+    if (is_load) begin
+      do_load();
+    end
+    if (seq_fb_sync === 1'b1) begin
+      do_start(seq_swap === 1'b1 && !is_load);
+    end
+    if (seq_active_set !== 6'(active.index)) begin
+      fail(CHECK_SEQUENCE, $sformatf("seq_active_set %0d, expected %0d", seq_active_set, active.index));
+    end
+  endfunction
+
+  // A set change voids every segment that has not updated. The sequence starts between t_lo and t_hi.
+  function automatic void set_change_begin(longint t_lo, longint t_hi);
+    bit any_void;
+    bit any_either;
+    any_void = segments.size() > 0;
+    any_either = 1'b0;
+    foreach (segments[i]) begin
+      segments[i].set_change = 1'b1;
+    end
+    late_head_until = -1;
+    for (int i = 0; i < pending.size(); i++) begin
+      if (i == 0 && t_lo >= pending_done_by[0]) begin
+        updates_sure = updates_sure + 1;
+        late_head = pending[0];
+        late_head_either = 1'b0;
+        late_head_until = t_hi + 1;
+      end else if (i == 0 && t_hi + 1 >= pending_earliest[0]) begin
+        updates_either = updates_either + 1;
+        any_either = 1'b1;
+        late_head = pending[0];
+        late_head_either = 1'b1;
+        late_head_until = t_hi + 1;
+      end else begin
+        any_void = 1'b1;
+      end
+    end
+    clear_pending();
+    if (any_void) begin
+      void_kind = VOID_SET_CHANGE;
+    end else if (any_either && void_kind != VOID_SET_CHANGE) begin
+      void_kind = VOID_UNKNOWN;
+    end
+    if (engine_free_by > t_hi + 16) begin
+      engine_free_by = t_hi + 16;
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (bank_free_lower[b] > t_lo) begin
+        bank_free_lower[b] = t_lo;
+      end
+      if (bank_free_upper[b] > t_hi + 16) begin
+        bank_free_upper[b] = t_hi + 16;
+      end
+    end
+  endfunction
+
+  function automatic void expect_load_exact(longint t);
+    load_expected = 1'b1;
+    load_index = seq_set_value;
+    load_lo = t + SET_CHANGE_CYCLES;
+    load_hi = t + SET_CHANGE_CYCLES;
+    if (t >= coef_busy_lo && t <= coef_busy_hi) begin
+      load_hi = load_hi + SET_CHANGE_WAIT;
+    end
+    load_void_until = t + 1;
+    load_block_from = t + 2;
+    load_late_reported = 1'b0;
+    set_change_begin(t, t);
+  endfunction
+
+  function automatic void expect_load_window(longint lo, longint hi);
+    load_expected = 1'b1;
+    load_index = seq_set_value;
+    load_lo = lo;
+    load_hi = hi;
+    load_void_until = hi;
+    load_block_from = NEVER;
+    load_late_reported = 1'b0;
+    set_change_begin(lo - SET_CHANGE_CYCLES, hi - SET_CHANGE_CYCLES);
+  endfunction
+
+  function automatic void do_load();
+    note($sformatf("set %0d active, window %0d to %0d", load_index, load_lo, load_hi));
+    if (loaded && load_index != active.index && !active_written) begin
+      ram.write(active.index, active.store(taps, ram.word[active.index]));
+    end
+    if (!ram.known[load_index] || ram.either[load_index]) begin
+      fail(CHECK_BENCH, $sformatf("set %0d loaded before the bench knows its contents", load_index));
+    end
+    active.load(ram.word[load_index], taps, load_index);
+    count_loads = count_loads + 1;
+    loaded = 1'b1;
+    active_written = 1'b0;
+    load_expected = 1'b0;
+    late_head_until = -1;
+    if (cfg_changing && cfg_new.ctrl[0]) begin
+      enable_switched = 1'b1;
+      cfg_old = cfg_new;
+      cfg_changing = 1'b0;
+    end
+
+    // seq_set moved on while this sequence ran
+    if (seq_set_value != active.index && correct_on()) begin
+      load_expected = 1'b1;
+      load_index = seq_set_value;
+      load_lo = cycle + 1;
+      load_hi = cycle + SECOND_SEQUENCE_BOUND;
+      load_void_until = cycle + 2;
+      load_block_from = cycle + 3;
+      load_late_reported = 1'b0;
+      set_change_begin(cycle, cycle + 2);
+    end
+  endfunction
+
+  function automatic void latch_config(output config_t latched);
+    if (!cfg_changing || !starts_allowed(cfg_new)) begin
+      latched = cfg_old;
+    end else if (!starts_allowed(cfg_old)) begin
+      latched = cfg_new;
+    end else begin
+      latched = cfg_new;
+      if (cfg_old.offset != cfg_new.offset || cfg_old.decim != cfg_new.decim ||
+          cfg_old.fb_delay != cfg_new.fb_delay || cfg_old.step != cfg_new.step) begin
+        fail(CHECK_BENCH, "segment start while its settings are being changed");
+      end
+    end
+  endfunction
+
+  function automatic void do_start(bit swap);
+    config_t latched;
+    dpc_segment segment;
+    int needed;
+
+    // start rules
+    if (!loaded) begin
+      fail(CHECK_SEQUENCE, "segment start with no set loaded");
+    end
+    if (!may_start()) begin
+      fail(CHECK_SEQUENCE, "segment start with adaptation off or an invalid DECIM");
+    end
+    if (seq_hold === 1'b1 && hold_history[2:0] == 3'b111) begin
+      fail(CHECK_SEQUENCE, "segment start while seq_hold is high");
+    end
+    if (load_expected && cycle >= load_block_from) begin
+      fail(CHECK_SEQUENCE, "segment start during a set change");
+    end
+    if (have_last_start) begin
+      needed = interval_low();
+      if (last_fb_delay + WINDOW_CYCLES > needed) begin
+        needed = last_fb_delay + WINDOW_CYCLES;
+      end
+      if (cycle - last_start < needed) begin
+        fail(CHECK_SEQUENCE, $sformatf("segment start %0d cycles after the previous one, at least %0d expected",
+                                       cycle - last_start, needed));
+      end
+    end
+    if (cycle < bank_free_lower[next_bank]) begin
+      fail(CHECK_SEQUENCE, $sformatf("segment start on bank %0d before its update can have finished (cycle %0d)",
+                                     next_bank, bank_free_lower[next_bank]));
+    end
+    latch_config(latched);
+
+    // shadow swap
+    if (swap) begin
+      if (late_head_until >= cycle) begin
+        active.copy_from(late_head);
+        if (late_head_either) begin
+          updates_either = updates_either - 1;
+          updates_sure = updates_sure + 1;
+        end
+        late_head_until = -1;
+      end else if (pending.size() == 0) begin
+        fail(CHECK_SEQUENCE, "seq_swap at a segment start with no update ready");
+      end else begin
+        if (cycle < pending_earliest[0]) begin
+          fail(CHECK_SEQUENCE, $sformatf("swap before the update can be ready (cycle %0d)", pending_earliest[0]));
+        end
+        active.copy_from(pending[0]);
+        count_swaps = count_swaps + 1;
+        updates_sure = updates_sure + 1;
+        void'(pending.pop_front());
+        void'(pending_earliest.pop_front());
+        void'(pending_done_by.pop_front());
+        void'(pending_bank.pop_front());
+        if (pending.size() > 0) begin
+          pending_done_by[0] = later(pending_done_by[0], cycle + 4 * taps + 12);
+          bank_free_upper[pending_bank[0]] = later(bank_free_upper[pending_bank[0]], pending_done_by[0]);
+        end
+      end
+    end else if (pending.size() > 0 && cycle >= pending_done_by[0]) begin
+      fail(CHECK_SEQUENCE, "segment start without a swap of the ready update");
+    end
+
+    // new segment
+    note($sformatf("segment %0d starts on bank %0d, swap %0d", started, next_bank, swap));
+    segment = new(started, cycle, next_bank);
+    segment.offset = latched.offset;
+    segment.decim = latched.decim;
+    segment.fb_delay = latched.fb_delay;
+    segment.step = latched.step;
+    segment.index = active.index;
+    segment.gain = active.gain;
+    if (load_expected && cycle <= load_void_until) begin
+      segment.set_change = 1'b1;
+      void_kind = VOID_SET_CHANGE;
+    end
+    segments.push_back(segment);
+    started = started + 1;
+    starts_seen = starts_seen + 1;
+    have_last_start = 1'b1;
+    last_start = cycle;
+    last_fb_delay = latched.fb_delay;
+    next_bank = 1 - next_bank;
+    due_count = 0;
+    due_reported = 1'b0;
+
+    // the feedback path restarts its decimator
+    fb_running = 1'b1;
+    fb_origin = cycle;
+    fb_k = 0;
+    fb_segment = segment;
+  endfunction
+
+  // Window closed: void, or align, accumulate and queue the update.
+  function automatic void resolve(dpc_segment segment);
+    int cause;
+    dpc_set base;
+    dpc_set result;
+    longint earliest;
+    longint done_by;
+    cause = segment.void_cause();
+    note($sformatf("segment %0d window closed, count %0d, cause %0d", segment.number, segment.count, cause));
+    if (cause != 0) begin
+      count_voids = count_voids + 1;
+      if (!segment.set_change) begin
+        void_kind = VOID_EXACT;
+        void_value = cause;
+      end
+      bank_free_lower[segment.bank] = cycle;
+      bank_free_upper[segment.bank] = cycle;
+      return;
+    end
+    segment.accumulate(taps);
+    count_updates = count_updates + 1;
+    base = (pending.size() > 0) ? pending[pending.size() - 1] : active;
+    result = new();
+    segment.update(base, result, taps);
+    earliest = cycle + 2 * segment.aligned;
+    done_by = later(cycle, engine_free_by) + engine_cycles(segment.decim, taps) + ENGINE_MARGIN;
+    engine_free_by = done_by;
+    pending.push_back(result);
+    pending_earliest.push_back(earliest);
+    pending_done_by.push_back(done_by);
+    pending_bank.push_back(segment.bank);
+    bank_free_lower[segment.bank] = earliest;
+    bank_free_upper[segment.bank] = done_by;
+  endfunction
+
+  // INPUTS
+  function automatic void drive_core_inputs();
+    rst_n = rst_n_request;
+
+    // transmit samples
+    tx_valid = tx_enable;
+    if (cycle == tx_gap_cycle) begin
+      tx_valid = 1'b0;
+    end
+    if (tx_gap_permille > 0 && random.range(0, 999) < tx_gap_permille) begin
+      tx_valid = 1'b0;
+    end
+    tx_data = make_word(tx_style);
+
+    // sequencing inputs
+    hold_history = {hold_history[6:0], seq_hold};
+    seq_hold = seq_hold_request;
+    if (seq_set_request != seq_set_value) begin
+      seq_set_change();
+    end
+    seq_set = 6'(seq_set_value);
+
+    drive_feedback();
+  endfunction
+
+  function automatic void seq_set_change();
+    seq_set_value = seq_set_request;
+    if (core_in_reset || !core_sync2 || load_expected) begin
+      return;
+    end
+    if (cfg_changing && cfg_old.ctrl[0] != cfg_new.ctrl[0]) begin
+      fail(CHECK_BENCH, "seq_set changed while correction is being switched");
+      return;
+    end
+    if (!correct_on() || !loaded || seq_set_value == active.index) begin
+      return;
+    end
+    expect_load_exact(cycle);
+  endfunction
+
+  function automatic logic [15:0] adc_sample(int k);
+    int n;
+    longint y_cycle;
+    longint y;
+    longint value;
+    n = fb_segment.offset + fb_segment.decim * k;
+    y_cycle = fb_origin + FILTER_LATENCY + n / LANES;
+    y = 0;
+    if (y_cycle <= cycle && cycle - y_cycle < HISTORY) begin
+      y = sample_of(dac_seen[y_cycle % HISTORY], n % LANES);
+    end
+    value = ((y * DAC_GAIN[n % PHASES] + 512) >>> 10) + DAC_OFFSET[n % PHASES];
+    return 16'(clamp(value, 16));
+  endfunction
+
+  // Decimated loopback: sample k in cycle s + f + floor(D*k/8), measuring transmit index offset + D*k.
+  function automatic void drive_feedback();
+    longint due;
+    bit deliver;
+    fb_valid = 1'b0;
+    fb_data = 16'(random.next());
+    if (!fb_running) begin
+      return;
+    end
+    due = fb_origin + feedback_delay(fb_segment.fb_delay, fb_segment.decim, fb_k);
+    if (cycle == due) begin
+      deliver = 1'b1;
+      if (fb_segment.number == fb_mute_number) begin
+        deliver = 1'b0;
+      end
+      if (fb_segment.number == fb_drop_number && fb_k == fb_drop_k) begin
+        deliver = 1'b0;
+      end
+      if (deliver) begin
+        fb_valid = 1'b1;
+        fb_data = adc_sample(fb_k);
+      end
+      fb_k = fb_k + 1;
+    end else if (fb_segment.number == fb_extra_number && cycle == fb_origin + fb_segment.fb_delay + fb_extra_delta) begin
+      fb_valid = 1'b1;
+      fb_data = 16'(random.range(-1000, 1000));
+    end
+  endfunction
+
+  // MODEL OF THE CYCLE
+  function automatic void model_cycle();
+    int slot;
+    logic [127:0] data;
+    logic [127:0] corrected;
+    bit old_on;
+    bit new_on;
+    slot = slot_of(cycle);
+
+    // samples of this cycle are dropped when edge `cycle' is a reset edge
+    if (!core_sync2) begin
+      clear_slot(cycle);
+      history = '0;
+      return;
+    end
+    if (core_in_reset) begin
+      release_effects();
+    end
+
+    data = tx_valid ? tx_data : '0;
+    corrected = filter_word(data, history, loaded ? active.filter_coef(taps) : 160'b0, taps);
+    old_on = cfg_old.ctrl[0];
+    new_on = cfg_changing ? cfg_new.ctrl[0] : old_on;
+    exp_valid[slot] = tx_valid;
+    exp_first[slot] = old_on ? corrected : data;
+    exp_second[slot] = new_on ? corrected : data;
+    exp_ambiguous[slot] = old_on != new_on;
+    if (old_on == new_on) begin
+      exp_second[slot] = exp_first[slot];
+    end
+    if (!tx_valid) begin
+      exp_first[slot] = '0;
+      exp_second[slot] = '0;
+    end
+    history = data;
+    if (tx_valid && first_in < 0) begin
+      first_in = cycle;
+    end
+
+    // capture and loopback windows
+    foreach (segments[i]) begin
+      segments[i].capture(cycle, tx_valid, tx_data);
+      segments[i].feedback(cycle, fb_valid, fb_data);
+    end
+    for (int i = 0; i < segments.size(); ) begin
+      if (cycle >= segments[i].window_end()) begin
+        resolve(segments[i]);
+        segments.delete(i);
+      end else begin
+        i = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit start_due();
+    longint ready;
+    if (!check_start_due || core_in_reset || cfg_changing || load_expected || !loaded) begin
+      return 1'b0;
+    end
+    if (!starts_allowed(cfg_old) || seq_hold || hold_history[3:0] != 0) begin
+      return 1'b0;
+    end
+    if (have_last_start) begin
+      ready = last_start + later(cfg_old.interval, last_fb_delay + WINDOW_CYCLES);
+      if (cycle < ready) begin
+        return 1'b0;
+      end
+    end
+    return cycle >= bank_free_upper[next_bank];
+  endfunction
+
+  function automatic void timed_checks();
+    if (load_expected && cycle > load_hi && !load_late_reported) begin
+      fail(CHECK_SEQUENCE, $sformatf("set %0d not active by cycle %0d", load_index, load_hi));
+      load_late_reported = 1'b1;
+    end
+    if (start_due()) begin
+      due_count = due_count + 1;
+    end else begin
+      due_count = 0;
+    end
+    if (due_count > START_SLACK && !due_reported) begin
+      fail(CHECK_SEQUENCE, "no segment start although every start condition holds");
+      due_reported = 1'b1;
+    end
+  endfunction
+
+  // RING DOMAIN
+  always @(negedge ring_clk) begin
+    if (bench_ready) begin
+      ring_step();
+    end
+  end
+
+  function automatic void ring_step();
+    ring_cycle = ring_cycle + 1;
+    if (ring_reset_edge) begin
+      ring_reset_effects();
+    end
+    check_ring_outputs();
+    drive_ring_inputs();
+  endfunction
+
+  function automatic void ring_reset_effects();
+    frame_length = 0;
+    if (!ring_in_reset) begin
+      note("ring reset");
+      ring_in_reset = 1'b1;
+      cfg_ring = config_reset();
+      if (!core_in_reset) begin
+        if (!cfg_changing) begin
+          cfg_changing = 1'b1;
+          cfg_lo = cycle;
+        end
+        cfg_new = cfg_ring;
+        cfg_hi = NEVER;
+        if (cfg_old.ctrl[0] != cfg_new.ctrl[0]) begin
+          enable_switched = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void ring_release_effects();
+    note("ring leaves reset");
+    ring_in_reset = 1'b0;
+    if (cfg_changing && cfg_hi >= NEVER) begin
+      cfg_hi = cycle + RESEND_BOUND;
+      if (load_expected && load_hi >= NEVER) begin
+        load_hi = cfg_hi + SET_CHANGE_CYCLES + SET_CHANGE_WAIT;
+      end
+    end
+  endfunction
+
+  // Executed frames come back with DONE. Other frames are forwarded with HOP less one, or unchanged.
+  function automatic void check_frame();
+    logic [7:0] header;
+    logic [7:0] seen;
+    int last_checked;
+    header = frame_in[0];
+    seen = frame_out[0];
+    last_checked = 5;
+    if (header[3:0] != 4'd0) begin
+      if (seen !== {header[7:4], header[3:0] - 4'd1}) begin
+        fail(CHECK_RING, $sformatf("header %h forwarded as %h, expected HOP less one", header, seen));
+      end
+    end else if (header[6]) begin
+      if (seen !== header) begin
+        fail(CHECK_RING, $sformatf("header %h of a done frame forwarded as %h", header, seen));
+      end
+    end else begin
+      if (seen[7] !== header[7] || seen[4] !== header[4] || seen[3:0] !== 4'd0 || (frame_length == 6 && seen[6] !== 1'b1)) begin
+        fail(CHECK_RING, $sformatf("header %h of an executed frame forwarded as %h", header, seen));
+      end
+      // read data replace bytes 2 to 5, so a read is checked on its address only
+      if (!header[7]) begin
+        last_checked = 1;
+      end
+    end
+    for (int i = 1; i < frame_length; i++) begin
+      if (i <= last_checked && frame_out[i] !== frame_in[i]) begin
+        fail(CHECK_RING, $sformatf("byte %0d of a frame forwarded as %h, sent %h", i, frame_out[i], frame_in[i]));
+      end
+    end
+    reply_frame = {frame_out[5], frame_out[4], frame_out[3], frame_out[2], frame_out[1], frame_out[0]};
+    reply_length = frame_length;
+    ring_replies = ring_replies + 1;
+    count_frames = count_frames + 1;
+  endfunction
+
+  // The byte presented three cycles ago leaves now, if the node was out of reset on all three edges.
+  function automatic void check_ring_outputs();
+    int q;
+    int q1;
+    int q2;
+    bit expected;
+    if (!ring_armed) begin
+      if (ring_cycle < 6) begin
+        return;
+      end
+      ring_armed = 1'b1;
+    end
+    q = int'((ring_cycle - 3) % RECORD);
+    q1 = int'((ring_cycle - 2) % RECORD);
+    q2 = int'((ring_cycle - 1) % RECORD);
+    if ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_data))) begin
+      fail(CHECK_RESET, "unknown value on a ring output");
+    end
+    expected = rec_in_valid[q] && rec_functional[q] && rec_functional[q1] && rec_functional[q2];
+    if (ring_out_valid !== expected) begin
+      fail(CHECK_RING, $sformatf("ring_out_valid %b, expected %b three cycles after the input", ring_out_valid, expected));
+    end
+    if (!expected) begin
+      frame_length = 0;
+      return;
+    end
+    if (frame_length < 6) begin
+      frame_in[frame_length] = rec_in_data[q];
+      frame_out[frame_length] = ring_out_data;
+    end
+    frame_length = frame_length + 1;
+    if (!(rec_in_valid[q1] && rec_functional[q1]) || frame_length == 6) begin
+      check_frame();
+      frame_length = 0;
+    end
+  endfunction
+
+  function automatic void drive_ring_inputs();
+    int slot;
+    ring_rst_n = ring_rst_n_request;
+    if (queue_valid.size() > 0) begin
+      ring_in_valid = queue_valid.pop_front();
+      ring_in_data = queue_data.pop_front();
+      if (ring_in_valid && (queue_valid.size() == 0 || !queue_valid[0])) begin
+        frame_end_cycle = cycle;
+        frame_end_ring = ring_cycle;
+        frame_action_now();
+      end
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(random.next());
+    end
+    slot = int'(ring_cycle % RECORD);
+    rec_in_valid[slot] = ring_in_valid;
+    rec_in_data[slot] = ring_in_data;
+    rec_functional[slot] = ring_sync2;
+    if (ring_in_reset && ring_sync2) begin
+      ring_release_effects();
+    end
+  endfunction
+
+  // The core may act on a frame a few cycles after its last byte, so expectations open here.
+  function automatic void frame_action_now();
+    case (frame_action)
+      ACTION_CONFIG: begin
+        cfg_ring = cfg_staged;
+        config_sent(cycle);
+      end
+      ACTION_RELOAD: begin
+        coef_busy_lo = cycle;
+        coef_busy_hi = NEVER;
+        if (!core_in_reset && correct_on() && !load_expected) begin
+          expect_load_window(cycle + SET_CHANGE_CYCLES, cycle + CONFIG_BOUND + SET_CHANGE_CYCLES + SET_CHANGE_WAIT);
+        end
+      end
+      ACTION_COEF: begin
+        coef_busy_lo = cycle;
+        coef_busy_hi = NEVER;
+      end
+      default: begin
+      end
+    endcase
+    frame_action = ACTION_NONE;
+  endfunction
+
+  function automatic void config_sent(longint t);
+    if (core_in_reset) begin
+      return;
+    end
+    if (!cfg_changing) begin
+      cfg_changing = 1'b1;
+      cfg_lo = t;
+      enable_switched = 1'b0;
+    end
+    cfg_new = cfg_ring;
+    cfg_hi = t + CONFIG_BOUND;
+    note($sformatf("configuration ctrl %0d sent, settled by %0d", cfg_new.ctrl, cfg_hi));
+    if (cfg_new.ctrl[0] && !cfg_old.ctrl[0] && !load_expected && (!loaded || seq_set_value != active.index)) begin
+      expect_load_window(t + SET_CHANGE_CYCLES, cfg_hi + SET_CHANGE_CYCLES + SET_CHANGE_WAIT);
+    end
+  endfunction
+
+  // TIMING HELPERS
+  task automatic core_wait(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic ring_wait(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // Returns so that a request set next is presented in cycle target.
+  task automatic core_at(longint target);
+    if (cycle >= target) begin
+      fail(CHECK_BENCH, $sformatf("cycle %0d already passed", target));
+      return;
+    end
+    while (cycle < target - 1) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_start(output longint start);
+    int mark;
+    mark = starts_seen;
+    for (int i = 0; i < 20000 && starts_seen == mark; i++) begin
+      @(posedge clk);
+    end
+    if (starts_seen == mark) begin
+      fail(CHECK_SEQUENCE, "no segment start within 20000 cycles");
+    end
+    start = last_start;
+  endtask
+
+  task automatic wait_starts(int count);
+    longint start;
+    repeat (count) begin
+      wait_start(start);
+    end
+  endtask
+
+  task automatic wait_load();
+    for (int i = 0; i < 2000 && load_expected; i++) begin
+      @(posedge clk);
+    end
+    if (load_expected) begin
+      fail(CHECK_SEQUENCE, $sformatf("set change to %0d never completed", load_index));
+      load_expected = 1'b0;
+    end
+  endtask
+
+  task automatic wait_quiet();
+    bit quiet;
+    quiet = 1'b0;
+    for (int i = 0; i < 40000 && !quiet; i++) begin
+      quiet = segments.size() == 0 && !load_expected && !cfg_changing && cycle >= engine_free_by &&
+              (pending.size() == 0 || cycle >= pending_done_by[0]);
+      if (!quiet) begin
+        @(posedge clk);
+      end
+    end
+    if (!quiet) begin
+      fail(CHECK_BENCH, "the core never became quiet");
+    end
+    ring_wait(30);
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    @(posedge clk);
+    rst_n_request = 1'b0;
+    core_wait(length);
+    rst_n_request = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(int length);
+    @(posedge ring_clk);
+    ring_rst_n_request = 1'b0;
+    ring_wait(length);
+    ring_rst_n_request = 1'b1;
+  endtask
+
+  // RING ACCESS
+  task automatic ring_push(logic [47:0] frame, int length);
+    for (int i = 0; i < length; i++) begin
+      queue_data.push_back(frame[8*i +: 8]);
+      queue_valid.push_back(1'b1);
+    end
+    queue_data.push_back(8'h00);
+    queue_valid.push_back(1'b0);
+  endtask
+
+  task automatic ring_send(input logic [47:0] frame, input int length, output logic [47:0] reply, output bit replied);
+    int mark;
+    @(posedge ring_clk);
+    mark = ring_replies;
+    ring_push(frame, length);
+    replied = 1'b0;
+    for (int i = 0; i < length + 12 && !replied; i++) begin
+      @(posedge ring_clk);
+      replied = ring_replies != mark;
+    end
+    reply = reply_frame;
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value, output bit refused);
+    logic [47:0] reply;
+    bit replied;
+    ring_send({value, address, 8'h80}, 6, reply, replied);
+    refused = 1'b0;
+    if (!replied) begin
+      fail(CHECK_RING, $sformatf("no reply to the write of register %h", address));
+    end else begin
+      refused = reply[5];
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    logic [47:0] reply;
+    bit replied;
+    ring_send({32'h0, address, 8'h00}, 6, reply, replied);
+    value = reply[47:16];
+    if (!replied) begin
+      fail(CHECK_RING, $sformatf("no reply to the read of register %h", address));
+      value = '0;
+    end else if (reply[5]) begin
+      fail(CHECK_RING, $sformatf("read of register %h refused", address));
+    end
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail(CHECK_REGISTER, $sformatf("register %h reads %h, expected %h", address, value, expected));
+    end
+  endtask
+
+  task automatic cfg_write(input logic [7:0] address, input int value);
+    bit refused;
+    cfg_staged = cfg_ring;
+    case (address)
+      REG_CTRL:     cfg_staged.ctrl = value & 'h3;
+      REG_INTERVAL: cfg_staged.interval = value & 'hFFF;
+      REG_FB_DELAY: cfg_staged.fb_delay = value & 'hFF;
+      REG_OFFSET:   cfg_staged.offset = value & 'h7FF;
+      REG_DECIM:    cfg_staged.decim = value & 'hFF;
+      REG_STEP:     cfg_staged.step = value & 'h3F;
+      default: begin
+      end
+    endcase
+    frame_action = ACTION_CONFIG;
+    reg_write(address, 32'(value), refused);
+    if (refused) begin
+      fail(CHECK_REGISTER, $sformatf("write of configuration register %h refused", address));
+    end
+  endtask
+
+  task automatic wait_config();
+    logic [31:0] status;
+    status = '1;
+    for (int i = 0; i < POLLS && status[2]; i++) begin
+      reg_read(REG_STATUS, status);
+    end
+    if (status[2]) begin
+      fail(CHECK_REGISTER, "STATUS.CFG_PENDING stays set");
+    end
+    for (int i = 0; i < 4 * CONFIG_BOUND && cfg_changing; i++) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic configure(int interval, int fb_delay, int offset, int decim, int step);
+    cfg_write(REG_INTERVAL, interval);
+    cfg_write(REG_FB_DELAY, fb_delay);
+    cfg_write(REG_OFFSET, offset);
+    cfg_write(REG_DECIM, decim);
+    cfg_write(REG_STEP, step);
+    wait_config();
+  endtask
+
+  task automatic set_ctrl(int value);
+    cfg_write(REG_CTRL, value);
+    wait_config();
+  endtask
+
+  task automatic coef_command(input int command, input int index, output bit refused, output logic [31:0] status);
+    bit index_refused;
+    reg_write(REG_COEF_INDEX, 32'(index), index_refused);
+    frame_action = (command == 3) ? ACTION_RELOAD : ACTION_COEF;
+    reg_write(REG_COEF_CMD, 32'(command), refused);
+    status = '0;
+    if (!refused) begin
+      status = 32'h1;
+      for (int i = 0; i < POLLS && status[0]; i++) begin
+        reg_read(REG_COEF_CMD, status);
+      end
+      if (status[0] || !status[1] || status[2]) begin
+        fail(CHECK_REGISTER, $sformatf("COEF_CMD reads %h after command %0d, expected DONE", status, command));
+      end
+    end
+    coef_busy_hi = cycle;
+  endtask
+
+  task automatic write_words(logic [255:0] word);
+    bit refused;
+    for (int i = 0; i < 8; i++) begin
+      reg_write(REG_COEF_WORD0 + 8'(4 * i), word[32*i +: 32], refused);
+    end
+  endtask
+
+  task automatic coef_write(int index, logic [255:0] word);
+    bit refused;
+    logic [31:0] status;
+    write_words(word);
+    coef_command(2, index, refused, status);
+    if (refused) begin
+      fail(CHECK_REGISTER, $sformatf("write of set %0d refused", index));
+      return;
+    end
+    ram.write(index, word);
+    if (loaded && index == active.index) begin
+      active_written = 1'b1;
+    end
+  endtask
+
+  task automatic coef_read(input int index, output logic [255:0] word);
+    bit refused;
+    logic [31:0] status;
+    coef_command(1, index, refused, status);
+    if (refused) begin
+      fail(CHECK_REGISTER, $sformatf("read of set %0d refused", index));
+    end
+    for (int i = 0; i < 8; i++) begin
+      reg_read(REG_COEF_WORD0 + 8'(4 * i), word[32*i +: 32]);
+    end
+  endtask
+
+  task automatic check_set(int index);
+    logic [255:0] word;
+    logic [255:0] expected;
+    expected = ram.word[index];
+    coef_read(index, word);
+    count_sets = count_sets + 1;
+    if (!ram.check(index, word, set_mask(taps))) begin
+      fail(CHECK_COEF, $sformatf("set %0d reads %h, expected %h", index, word, expected));
+      ram.write(index, word);
+    end
+  endtask
+
+  task automatic check_sets(int first, int count);
+    for (int index = first; index < first + count; index++) begin
+      check_set(index);
+    end
+  endtask
+
+  // Sends a coefficient command and presents seq_set = new_set a few cycles after its last byte.
+  task automatic command_during_change(input int command, input int index, input int new_set, input int delay);
+    bit refused;
+    longint mark;
+    logic [31:0] status;
+    reg_write(REG_COEF_INDEX, 32'(index), refused);
+    mark = frame_end_ring;
+    fork
+      begin
+        frame_action = ACTION_COEF;
+        reg_write(REG_COEF_CMD, 32'(command), refused);
+      end
+      begin
+        for (int i = 0; i < 400 && frame_end_ring == mark; i++) begin
+          @(posedge clk);
+        end
+        core_wait(delay);
+        seq_set_request = new_set;
+      end
+    join
+    if (refused) begin
+      fail(CHECK_REGISTER, $sformatf("command %0d refused", command));
+    end
+    status = 32'h1;
+    for (int i = 0; i < POLLS && status[0]; i++) begin
+      reg_read(REG_COEF_CMD, status);
+    end
+    coef_busy_hi = cycle;
+    wait_load();
+  endtask
+
+  task automatic reload();
+    bit refused;
+    logic [31:0] status;
+    coef_command(3, seq_set_value, refused, status);
+    if (refused) begin
+      fail(CHECK_REGISTER, "reload refused");
+    end
+    wait_load();
+  endtask
+
+  function automatic logic [255:0] make_set(int style, int gain);
+    dpc_set value;
+    logic [255:0] filler;
+    value = new();
+    value.gain = gain;
+    for (int p = 0; p < PHASES; p++) begin
+      for (int k = 0; k < taps; k++) begin
+        case (style)
+          1: begin
+            case (random.range(0, 3))
+              0:       value.put(p, k, -524288);
+              1:       value.put(p, k, 524287);
+              default: value.put(p, k, random.range(-524288, 524287));
+            endcase
+          end
+          2:       value.put(p, k, random.range(-200000, 200000));
+          default: value.put(p, k, random.range(-60000, 60000));
+        endcase
+      end
+    end
+    filler = {random.next(), random.next(), random.next(), random.next()};
+    return value.store(taps, filler);
+  endfunction
+
+  task automatic load_sets(int first, int count, int style);
+    for (int index = first; index < first + count; index++) begin
+      coef_write(index, make_set(style, random.range(GAIN_ONE - 3000, GAIN_ONE + 3000) | 1));
+    end
+  endtask
+
+  // STATUS AND VOID CAUSE AGAINST THE MODEL
+  task automatic check_status();
+    logic [31:0] status;
+    logic [31:0] cause;
+    int written;
+    int unwritten;
+    int updates;
+    int extra;
+    int resolved;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_VOID_CAUSE, cause);
+    count_status = count_status + 1;
+    if (status[0] !== 1'b1 || status[2] !== 1'b0) begin
+      fail(CHECK_REGISTER, $sformatf("STATUS %h: CORE_READY should be 1 and CFG_PENDING 0", status));
+    end
+    if (status[1] !== loaded || status[13:8] !== 6'(active.index)) begin
+      fail(CHECK_REGISTER, $sformatf("STATUS %h: LOADED should be %0d and ACTIVE_SET %0d", status, loaded, active.index));
+    end
+    written = updates_sure + ((pending.size() > 0) ? 1 : 0);
+    unwritten = (pending.size() > 0) ? pending.size() - 1 : 0;
+    updates = int'(status[23:16]);
+    extra = (updates - written) & 255;
+    if (extra > updates_either) begin
+      fail(CHECK_REGISTER, $sformatf("STATUS.UPDATES %0d, expected %0d to %0d", updates, written & 255,
+                                     (written + updates_either) & 255));
+    end else begin
+      updates_sure = updates_sure + extra;
+      updates_either = 0;
+    end
+    resolved = started - segments.size() - unwritten;
+    if (int'(status[31:24]) != ((resolved - updates) & 255)) begin
+      fail(CHECK_REGISTER, $sformatf("STATUS.VOIDS %0d, expected %0d", status[31:24], (resolved - updates) & 255));
+    end
+    check_void_cause(cause);
+  endtask
+
+  function automatic void check_void_cause(logic [31:0] cause);
+    case (void_kind)
+      VOID_NONE: begin
+        if (cause !== 32'd0) begin
+          fail(CHECK_REGISTER, $sformatf("VOID_CAUSE %h with no void segment", cause));
+        end
+      end
+      VOID_EXACT: begin
+        if (cause !== 32'(void_value)) begin
+          fail(CHECK_REGISTER, $sformatf("VOID_CAUSE %h, expected %h", cause, void_value));
+        end
+      end
+      VOID_SET_CHANGE: begin
+        if (cause[2] !== 1'b1 && cause[3] !== 1'b1) begin
+          fail(CHECK_REGISTER, $sformatf("VOID_CAUSE %h, expected SET_CHANGE", cause));
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  task automatic check_void_now();
+    logic [31:0] cause;
+    ring_wait(30);
+    reg_read(REG_VOID_CAUSE, cause);
+    check_void_cause(cause);
+  endtask
+
+  // COMMON START
+  task automatic start_run();
+    logic [31:0] id;
+    ring_wait(RING_RESET_CYCLES + 2);
+    rst_n_request = 1'b1;
+    ring_rst_n_request = 1'b1;
+    ring_wait(4);
+    reg_read(REG_ID, id);
+    if (id[31:8] !== ID_BASE[31:8] || id[7:0] < 2 || id[7:0] > 4) begin
+      fail(CHECK_REGISTER, $sformatf("ID reads %h", id));
+    end else begin
+      taps = int'(id[7:0]);
+    end
+  endtask
+
+  task automatic segment_of_last(output dpc_segment segment);
+    segment = segments[segments.size() - 1];
+  endtask
+
+  // RUN: WORKLOAD
+  // Eight valid samples in every cycle with adaptation on; gives the throughput, the latency and the activity for power.
+  task automatic run_workload();
+    start_run();
+    tx_style = DATA_SIGNAL;
+    load_sets(0, 4, 0);
+    configure(560, 40, 200, 9, 12);
+    seq_set_request = 1;
+    set_ctrl(3);
+    wait_load();
+    check_start_due = 1'b1;
+    measuring = 1'b1;
+    wait_starts(8);
+    core_wait(300);
+    measuring = 1'b0;
+    check_start_due = 1'b0;
+
+    // write-back of the adapted set
+    set_ctrl(1);
+    wait_quiet();
+    check_status();
+    seq_set_request = 2;
+    wait_load();
+    check_set(1);
+    check_status();
+
+    $display("FIGURE samples_per_cycle %0.3f", real'(measured_samples) / real'(measured_cycles));
+    $display("FIGURE latency_cycles %0d", first_out - first_in);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // RUN: MINIMUM INTERVAL
+  // Back-to-back segments at D = 9, first with a short loop delay and then with FB_DELAY = 255.
+  task automatic run_min_interval();
+    start_run();
+    tx_style = DATA_FULL;
+    load_sets(0, 3, 0);
+    configure(1, 8, 3, 9, 14);
+    seq_set_request = 0;
+    set_ctrl(3);
+    wait_load();
+    check_start_due = 1'b1;
+    wait_starts(6);
+    check_start_due = 1'b0;
+    set_ctrl(1);
+    wait_quiet();
+    check_status();
+    seq_set_request = 1;
+    wait_load();
+    check_set(0);
+
+    configure(1, 255, 5, 9, 14);
+    tx_style = DATA_EXTREME;
+    set_ctrl(3);
+    check_start_due = 1'b1;
+    wait_starts(6);
+    check_start_due = 1'b0;
+    set_ctrl(1);
+    wait_quiet();
+    check_status();
+    seq_set_request = 2;
+    wait_load();
+    check_sets(0, 2);
+    check_status();
+  endtask
+
+  // RUN: SET CHANGES
+  // Fixed latency t+8 with adaptation off, with seq_hold high and right after reset; reloads and ring writes.
+  task automatic run_set_change();
+    logic [255:0] word;
+    int mark;
+
+    start_run();
+    tx_style = DATA_FULL;
+    load_sets(0, 8, 0);
+    configure(700, 20, 100, 9, 14);
+    seq_set_request = 2;
+    set_ctrl(1);
+    wait_load();
+    core_wait(50);
+
+    // right after a core reset: first load, then a change in the cycle after its swap
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_load();
+    seq_set_request = 5;
+    wait_load();
+    seq_set_request = 6;
+    wait_load();
+
+    // adaptation off
+    seq_set_request = 3;
+    wait_load();
+    core_wait(37);
+    seq_set_request = 7;
+    wait_load();
+    core_wait(150);
+    seq_set_request = 0;
+    wait_load();
+
+    // a change while a sequence runs is taken by a second sequence
+    seq_set_request = 1;
+    core_wait(3);
+    seq_set_request = 4;
+    wait_load();
+    wait_load();
+
+    // seq_hold high with adaptation on
+    seq_hold_request = 1'b1;
+    mark = starts_seen;
+    set_ctrl(3);
+    core_wait(1200);
+    seq_set_request = 2;
+    wait_load();
+    core_wait(11);
+    seq_set_request = 6;
+    wait_load();
+    if (starts_seen != mark) begin
+      fail(CHECK_SEQUENCE, "segments started while seq_hold was high");
+    end
+    seq_hold_request = 1'b0;
+    wait_starts(3);
+
+    // reload of the active index loads the stored set, without a write-back
+    set_ctrl(1);
+    wait_quiet();
+    reload();
+    check_set(6);
+
+    // a ring write of the active index leaves the active set alone, and a reload then loads it unchanged
+    word = make_set(2, GAIN_ONE + 1000);
+    coef_write(6, word);
+    core_wait(200);
+    reload();
+    check_set(6);
+
+    // ring write of the active index as a set change away from it starts: the ring's values win
+    set_ctrl(3);
+    wait_starts(2);
+    set_ctrl(1);
+    wait_quiet();
+    word = make_set(0, GAIN_ONE - 500);
+    write_words(word);
+    command_during_change(2, 6, 3, 1);
+    ram.write(6, word);
+    check_set(6);
+
+    // ring read of the old index while the sequence writes it back
+    set_ctrl(3);
+    wait_starts(2);
+    set_ctrl(1);
+    wait_quiet();
+    command_during_change(1, 3, 5, 1);
+    for (int i = 0; i < 8; i++) begin
+      reg_read(REG_COEF_WORD0 + 8'(4 * i), word[32*i +: 32]);
+    end
+    if (!ram.check(3, word, set_mask(taps))) begin
+      fail(CHECK_COEF, $sformatf("set 3 read during its write-back gives %h, expected %h", word, ram.word[3]));
+    end
+
+    check_sets(0, 8);
+    check_status();
+  endtask
+
+  // RUN: SET CHANGES DURING ADAPTATION
+  // Set changes during capture, during alignment and around the update, with every stored set read back.
+  task automatic run_set_change_adapt();
+    longint start;
+    longint target;
+    longint close;
+    dpc_segment segment;
+    int next_index;
+    int sweep [8] = '{-1, -2, 0, 8, 16, 24, 32, 40};
+
+    start_run();
+    tx_style = DATA_SIGNAL;
+    load_sets(0, 6, 0);
+    configure(700, 20, 100, 9, 12);
+    seq_set_request = 0;
+    set_ctrl(3);
+    wait_load();
+    next_index = 1;
+
+    for (int step = 0; step < 8; step++) begin
+      wait_starts(2);
+      wait_start(start);
+      segment_of_last(segment);
+      close = segment.window_end();
+      case (sweep[step])
+        -1:      target = start + 100;
+        -2:      target = close + 100;
+        default: target = close + 2 * segment.aligned_count(taps) + sweep[step];
+      endcase
+      core_at(target);
+      seq_set_request = next_index;
+      wait_load();
+      check_set(segment.index);
+      next_index = (next_index + 1) % 6;
+    end
+
+    set_ctrl(1);
+    wait_quiet();
+    check_status();
+    check_sets(0, 6);
+  endtask
+
+  // RUN: VOID SEGMENTS
+  // Missing and dropped feedback, a transmit gap, an extra sample at D = 15, and invalid DECIM values.
+  task automatic run_voids();
+    longint start;
+    int delta;
+    bit used;
+
+    start_run();
+    tx_style = DATA_SIGNAL;
+    load_sets(0, 3, 0);
+    configure(600, 16, 64, 9, 14);
+    seq_set_request = 0;
+    set_ctrl(3);
+    wait_load();
+    wait_starts(1);
+
+    // fb_valid low for a whole segment
+    fb_mute_number = started;
+    wait_start(start);
+    core_at(start + 16 + WINDOW_CYCLES + 10);
+    check_void_now();
+
+    // a transmit gap inside capture
+    wait_start(start);
+    tx_gap_cycle = start + 77;
+    core_at(start + 16 + WINDOW_CYCLES + 10);
+    check_void_now();
+
+    // one sample dropped
+    fb_drop_number = started;
+    fb_drop_k = 37;
+    wait_start(start);
+    core_at(start + 16 + WINDOW_CYCLES + 10);
+    check_void_now();
+    wait_starts(1);
+    set_ctrl(1);
+    wait_quiet();
+    check_status();
+
+    // D = 15 from offset 0: 138 samples, beyond the end of the segment too
+    configure(600, 16, 0, 15, 14);
+    set_ctrl(3);
+    wait_starts(2);
+
+    // an extra sample in a cycle between two decimated samples
+    delta = 0;
+    for (int candidate = 20; candidate < 100 && delta == 0; candidate++) begin
+      used = 1'b0;
+      for (int k = 0; k < 200; k++) begin
+        if ((15 * k) / 8 == candidate) begin
+          used = 1'b1;
+        end
+      end
+      if (!used) begin
+        delta = candidate;
+      end
+    end
+    fb_extra_number = started;
+    fb_extra_delta = delta;
+    wait_start(start);
+    core_at(start + 16 + WINDOW_CYCLES + 10);
+    check_void_now();
+    wait_starts(1);
+    set_ctrl(1);
+    wait_quiet();
+    check_status();
+
+    // DECIM even, then odd below 9: no segment starts
+    cfg_write(REG_DECIM, 8);
+    set_ctrl(3);
+    core_wait(1500);
+    set_ctrl(1);
+    cfg_write(REG_DECIM, 7);
+    set_ctrl(3);
+    core_wait(1500);
+    set_ctrl(1);
+    wait_quiet();
+
+    // D = 33 runs again
+    configure(600, 16, 64, 33, 14);
+    set_ctrl(3);
+    wait_starts(3);
+    set_ctrl(1);
+    wait_quiet();
+    check_status();
+    seq_set_request = 1;
+    wait_load();
+    check_sets(0, 3);
+    check_status();
+  endtask
+
+  // RUN: CORE RESET
+  // Core reset alone in mid-traffic at 24 cycles, commands during and after it, and a sweep over a coefficient write.
+  task automatic run_core_reset();
+    longint start;
+    logic [255:0] word;
+    logic [255:0] original;
+    logic [31:0] status;
+    bit refused;
+    int index;
+    longint mark;
+    int completed;
+    int abandoned;
+
+    start_run();
+    completed = 0;
+    abandoned = 0;
+    tx_style = DATA_FULL;
+    load_sets(0, 14, 0);
+    configure(600, 20, 80, 9, 12);
+    seq_set_request = 0;
+    set_ctrl(3);
+    wait_load();
+    wait_starts(3);
+    original = ram.word[0];
+
+    // reset in mid-segment with seq_set moved during it: no write-back of set 0 after the reset
+    wait_start(start);
+    core_at(start + 150);
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      begin
+        core_wait(8);
+        seq_set_request = 4;
+      end
+    join
+    wait_load();
+    wait_starts(2);
+
+    // a long reset: commands refused, configuration kept and sent again
+    fork
+      core_reset_pulse(400);
+      begin
+        ring_wait(8);
+        reg_read(REG_STATUS, status);
+        if (status[0] !== 1'b0) begin
+          fail(CHECK_REGISTER, "STATUS.CORE_READY is 1 during a core reset");
+        end
+        coef_command(1, 3, refused, status);
+        if (!refused) begin
+          fail(CHECK_REGISTER, "coefficient command accepted during a core reset");
+        end
+        reg_read(REG_COEF_CMD, status);
+        if (status[0] !== 1'b0 || status[2] !== 1'b1) begin
+          fail(CHECK_REGISTER, $sformatf("COEF_CMD reads %h after a refused command", status));
+        end
+        cfg_write(REG_INTERVAL, 650);
+      end
+    join
+    status = '0;
+    for (int i = 0; i < POLLS && !status[0]; i++) begin
+      reg_read(REG_STATUS, status);
+    end
+    coef_command(1, 2, refused, status);
+    if (refused) begin
+      fail(CHECK_REGISTER, "coefficient command refused right after CORE_READY");
+    end
+    wait_load();
+    wait_starts(2);
+    set_ctrl(1);
+    wait_quiet();
+    check_status();
+    if (ram.word[0] !== original) begin
+      fail(CHECK_BENCH, "set 0 was written back in the model");
+    end
+    check_set(0);
+
+    // reset start swept over the cycles of a coefficient write
+    for (int delay = 0; delay < 48; delay++) begin
+      index = 8 + delay % 6;
+      word = make_set(0, GAIN_ONE + delay);
+      write_words(word);
+      reg_write(REG_COEF_INDEX, 32'(index), refused);
+      mark = frame_end_ring;
+      fork
+        begin
+          frame_action = ACTION_COEF;
+          reg_write(REG_COEF_CMD, 32'd2, refused);
+        end
+        begin
+          for (int i = 0; i < 400 && frame_end_ring == mark; i++) begin
+            @(posedge clk);
+          end
+          core_wait(delay);
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end
+      join
+      status = '0;
+      for (int i = 0; i < POLLS && !status[0]; i++) begin
+        reg_read(REG_STATUS, status);
+      end
+      reg_read(REG_COEF_CMD, status);
+      coef_busy_hi = cycle;
+      if (status[0]) begin
+        fail(CHECK_REGISTER, $sformatf("COEF_CMD reads %h, busy after a core reset", status));
+      end
+      if (status[1] && !status[2]) begin
+        completed = completed + 1;
+        ram.write(index, word);
+      end else if (status[2]) begin
+        abandoned = abandoned + 1;
+        ram.write_maybe(index, word);
+      end else begin
+        fail(CHECK_REGISTER, $sformatf("COEF_CMD reads %h after a command and a core reset", status));
+        ram.write_maybe(index, word);
+      end
+      wait_load();
+      check_set(index);
+    end
+    $display("core reset sweep: %0d commands completed, %0d abandoned", completed, abandoned);
+    check_sets(0, 14);
+    check_status();
+  endtask
+
+  // RUN: RING RESET
+  // Ring reset alone in mid-traffic at 8 cycles, a frame in the first cycle after it, and a sweep over a coefficient write.
+  task automatic run_ring_reset();
+    longint start;
+    logic [255:0] word;
+    bit refused;
+    int index;
+    int landed;
+
+    start_run();
+    landed = 0;
+    tx_style = DATA_SIGNAL;
+    load_sets(0, 12, 0);
+    configure(600, 20, 80, 9, 12);
+    seq_set_request = 0;
+    set_ctrl(3);
+    wait_load();
+    wait_starts(2);
+
+    // mid-segment, then a read whose first byte meets the third edge after the release
+    wait_start(start);
+    core_at(start + 100);
+    ring_reset_pulse(RING_RESET_CYCLES);
+    @(posedge ring_clk);
+    expect_register(REG_ID, ID_BASE + 32'(taps));
+    expect_register(REG_CTRL, 32'h0);
+    expect_register(REG_INTERVAL, 32'h400);
+    expect_register(REG_FB_DELAY, 32'h0);
+    expect_register(REG_OFFSET, 32'h0);
+    expect_register(REG_DECIM, 32'h9);
+    expect_register(REG_STEP, 32'h10);
+    expect_register(REG_COEF_INDEX, 32'h0);
+    expect_register(REG_COEF_CMD, 32'h0);
+    for (int i = 0; i < 8; i++) begin
+      expect_register(REG_COEF_WORD0 + 8'(4 * i), 32'h0);
+    end
+    wait_config();
+    wait_quiet();
+    check_status();
+
+    // frames during a ring reset are ignored and not forwarded
+    fork
+      ring_reset_pulse(20);
+      begin
+        ring_wait(4);
+        ring_push({32'h0000_0123, REG_INTERVAL, 8'h80}, 6);
+        ring_wait(8);
+      end
+    join
+    ring_wait(2);
+    expect_register(REG_INTERVAL, 32'h400);
+    wait_config();
+
+    // configuration again, correction comes back without a set change
+    configure(600, 20, 80, 9, 12);
+    set_ctrl(3);
+    wait_starts(2);
+    set_ctrl(1);
+    wait_quiet();
+    check_status();
+
+    // reset start swept over the ring cycles of a coefficient write, from its first byte on
+    for (int delay = 0; delay < 20; delay++) begin
+      index = 6 + delay % 6;
+      word = make_set(0, GAIN_ONE - delay);
+      write_words(word);
+      reg_write(REG_COEF_INDEX, 32'(index), refused);
+      @(posedge ring_clk);
+      frame_action = ACTION_COEF;
+      ring_push({32'd2, REG_COEF_CMD, 8'h80}, 6);
+      ring_wait(delay);
+      if (delay < 6) begin
+        frame_action = ACTION_NONE;
+      end
+      ring_reset_pulse(RING_RESET_CYCLES);
+      ring_wait(2);
+      expect_register(REG_COEF_CMD, 32'h0);
+      coef_busy_hi = cycle + CONFIG_BOUND;
+      ram.write_maybe(index, word);
+      set_ctrl(1);
+      check_set(index);
+      if (ram.word[index] === word) begin
+        landed = landed + 1;
+      end
+    end
+    $display("ring reset sweep: %0d of 20 writes reached the RAM", landed);
+    check_sets(0, 12);
+    check_status();
+  endtask
+
+  // RUN: BOTH RESETS
+  // Both resets together in mid-traffic, released together and in either order.
+  task automatic run_both_resets();
+    longint start;
+    logic [255:0] original;
+    int core_length [3] = '{CORE_RESET_CYCLES, 80, CORE_RESET_CYCLES};
+    int ring_length [3] = '{RING_RESET_CYCLES, RING_RESET_CYCLES, 30};
+
+    start_run();
+    tx_style = DATA_EXTREME;
+    load_sets(0, 6, 0);
+    for (int round = 0; round < 3; round++) begin
+      configure(600, 20, 80, 9, 12);
+      seq_set_request = round;
+      set_ctrl(3);
+      wait_load();
+      wait_starts(2);
+      original = ram.word[round];
+      wait_start(start);
+      core_at(start + 60 + 50 * round);
+      fork
+        core_reset_pulse(core_length[round]);
+        ring_reset_pulse(ring_length[round]);
+      join
+      @(posedge ring_clk);
+      expect_register(REG_CTRL, 32'h0);
+      wait_config();
+      wait_quiet();
+      check_status();
+      check_set(round);
+      if (ram.word[round] !== original) begin
+        fail(CHECK_BENCH, "a set was written back in the model after both resets");
+      end
+    end
+    check_sets(0, 6);
+  endtask
+
+  // RUN: CONFIGURATION AND RING
+  // Register map, forwarding rules, refused commands, settings written mid-segment, seq_hold with an update waiting, STEP limits.
+  task automatic run_config();
+    logic [31:0] value;
+    logic [47:0] reply;
+    bit replied;
+    bit refused;
+    longint start;
+    int mark;
+    logic [255:0] word;
+    logic [7:0] unmapped [5] = '{8'h2C, 8'h30, 8'h3C, 8'h60, 8'hFC};
+
+    start_run();
+    tx_style = DATA_FULL;
+    wait_config();
+
+    // reset values and field widths
+    expect_register(REG_CTRL, 32'h0);
+    expect_register(REG_INTERVAL, 32'h400);
+    expect_register(REG_DECIM, 32'h9);
+    expect_register(REG_STEP, 32'h10);
+    expect_register(REG_STATUS, 32'h1);
+    expect_register(REG_VOID_CAUSE, 32'h0);
+    cfg_write(REG_CTRL, 32'hFFFF_FFFC);
+    cfg_write(REG_INTERVAL, 32'hFFFF_FFFF);
+    cfg_write(REG_FB_DELAY, 32'hFFFF_FFFF);
+    cfg_write(REG_OFFSET, 32'hFFFF_FFFF);
+    cfg_write(REG_DECIM, 32'hFFFF_FFFF);
+    cfg_write(REG_STEP, 32'hFFFF_FFFF);
+    reg_write(REG_COEF_INDEX, 32'hFFFF_FFFF, refused);
+    reg_write(REG_ID, 32'h1234_5678, refused);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF, refused);
+    reg_write(REG_VOID_CAUSE, 32'hFFFF_FFFF, refused);
+    expect_register(REG_CTRL, 32'h0);
+    expect_register(REG_INTERVAL, 32'hFFF);
+    expect_register(REG_FB_DELAY, 32'hFF);
+    expect_register(REG_OFFSET, 32'h7FF);
+    expect_register(REG_DECIM, 32'hFF);
+    expect_register(REG_STEP, 32'h3F);
+    expect_register(REG_COEF_INDEX, 32'h3F);
+    expect_register(REG_ID, ID_BASE + 32'(taps));
+    expect_register(REG_VOID_CAUSE, 32'h0);
+    for (int i = 0; i < 8; i++) begin
+      reg_write(REG_COEF_WORD0 + 8'(4 * i), 32'hA5A5_0000 + 32'(i), refused);
+      expect_register(REG_COEF_WORD0 + 8'(4 * i), 32'hA5A5_0000 + 32'(i));
+    end
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF, refused);
+      expect_register(unmapped[i], 32'h0);
+    end
+    wait_config();
+
+    // frames for other nodes, done frames and short frames are not executed
+    ring_send({32'h0000_0003, REG_CTRL, 8'h82}, 6, reply, replied);
+    ring_send({32'h0000_0003, REG_CTRL, 8'h8F}, 6, reply, replied);
+    ring_send({32'h0000_0000, REG_CTRL, 8'h01}, 6, reply, replied);
+    ring_send({32'h0000_0123, REG_INTERVAL, 8'hC0}, 6, reply, replied);
+    ring_send({32'h0000_0123, REG_INTERVAL, 8'h80}, 4, reply, replied);
+    ring_send({32'h0000_0123, REG_INTERVAL, 8'h80}, 5, reply, replied);
+    ring_send({32'h0000_0123, REG_INTERVAL, 8'h80}, 1, reply, replied);
+    ring_send({32'h0000_0000, REG_ID, 8'h00}, 3, reply, replied);
+    expect_register(REG_CTRL, 32'h0);
+    expect_register(REG_INTERVAL, 32'hFFF);
+
+    // a second command right behind the first is refused
+    reg_write(REG_COEF_INDEX, 32'd0, refused);
+    word = make_set(0, GAIN_ONE);
+    write_words(word);
+    @(posedge ring_clk);
+    mark = ring_replies;
+    frame_action = ACTION_COEF;
+    ring_push({32'd2, REG_COEF_CMD, 8'h80}, 6);
+    ring_push({32'd1, REG_COEF_CMD, 8'h80}, 6);
+    for (int i = 0; i < 40 && ring_replies < mark + 2; i++) begin
+      @(posedge ring_clk);
+    end
+    if (ring_replies < mark + 2 || reply_frame[5] !== 1'b1) begin
+      fail(CHECK_RING, "a command behind a busy command was not refused");
+    end
+    value = 32'h1;
+    for (int i = 0; i < POLLS && value[0]; i++) begin
+      reg_read(REG_COEF_CMD, value);
+    end
+    coef_busy_hi = cycle;
+    if (value[2] !== 1'b1) begin
+      fail(CHECK_REGISTER, $sformatf("COEF_CMD reads %h after a refused command", value));
+    end
+    ram.write(0, word);
+    check_set(0);
+
+    // sets and adaptation
+    load_sets(0, 4, 0);
+    configure(700, 20, 60, 9, 14);
+    seq_set_request = 0;
+    set_ctrl(3);
+    wait_load();
+    wait_starts(2);
+
+    // settings written mid-segment apply from the next segment
+    wait_start(start);
+    core_at(start + 40);
+    cfg_write(REG_OFFSET, 150);
+    cfg_write(REG_STEP, 10);
+    cfg_write(REG_FB_DELAY, 30);
+    cfg_write(REG_DECIM, 11);
+    cfg_write(REG_INTERVAL, 720);
+    wait_config();
+    wait_starts(3);
+
+    // clearing ADAPT_EN mid-segment stops new starts only
+    wait_start(start);
+    core_at(start + 60);
+    cfg_write(REG_CTRL, 1);
+    wait_config();
+    wait_quiet();
+    check_status();
+    set_ctrl(3);
+    wait_starts(2);
+
+    // seq_hold with an update waiting for the shadow: back-to-back segments finish after the next start
+    set_ctrl(1);
+    wait_quiet();
+    configure(1, 20, 60, 9, 14);
+    set_ctrl(3);
+    wait_start(start);
+    wait_start(start);
+    seq_hold_request = 1'b1;
+    wait_quiet();
+    check_status();
+    if (pending.size() != 2) begin
+      fail(CHECK_BENCH, $sformatf("%0d updates waiting, the run needs 2", pending.size()));
+    end
+    seq_hold_request = 1'b0;
+    wait_starts(3);
+
+    // STEP 0 saturates, STEP above 39 acts as 39
+    set_ctrl(1);
+    wait_quiet();
+    cfg_write(REG_STEP, 0);
+    set_ctrl(3);
+    wait_starts(3);
+    set_ctrl(1);
+    wait_quiet();
+    cfg_write(REG_STEP, 45);
+    set_ctrl(3);
+    wait_starts(3);
+    set_ctrl(1);
+    wait_quiet();
+    check_status();
+    seq_set_request = 1;
+    wait_load();
+    check_sets(0, 4);
+    check_status();
+  endtask
+
+  // RUN: RANDOM
+  // Random settings, set changes, seq_hold pulses and lost samples, from the run's seed.
+  task automatic run_random();
+    int decim;
+    int fb_delay;
+    int offset;
+    int step;
+    int interval;
+    longint start;
+
+    start_run();
+    tx_style = DATA_SIGNAL;
+    load_sets(0, 8, random.range(0, 2));
+    seq_set_request = random.range(0, 7);
+    for (int round = 0; round < 6; round++) begin
+      decim = 2 * random.range(4, 31) + 1;
+      if (random.chance(20)) begin
+        decim = 2 * random.range(4, 127) + 1;
+      end
+      fb_delay = random.range(6, 255);
+      offset = random.range(0, (8 * (fb_delay - 6) < 2047) ? 8 * (fb_delay - 6) : 2047);
+      step = random.range(8, 18);
+      if (random.chance(15)) begin
+        step = random.chance(50) ? 0 : random.range(40, 63);
+      end
+      interval = random.range(0, 900);
+      tx_style = random.range(0, 2);
+      tx_gap_permille = random.chance(20) ? 1 : 0;
+      configure(interval, fb_delay, offset, decim, step);
+      set_ctrl(round == 0 ? 1 : 3);
+      if (round == 0) begin
+        wait_load();
+        set_ctrl(3);
+      end
+      for (int event_number = 0; event_number < 4; event_number++) begin
+        wait_start(start);
+        case (random.range(0, 5))
+          0: begin
+            core_wait(random.range(1, 700));
+            seq_set_request = random.range(0, 7);
+          end
+          1: begin
+            core_wait(random.range(1, 300));
+            seq_hold_request = 1'b1;
+            core_wait(random.range(1, 900));
+            seq_hold_request = 1'b0;
+          end
+          2: begin
+            fb_drop_number = started;
+            fb_drop_k = random.range(0, 40);
+          end
+          default: begin
+          end
+        endcase
+      end
+      tx_gap_permille = 0;
+      set_ctrl(1);
+      wait_quiet();
+      check_status();
+    end
+    check_sets(0, 8);
+  endtask
+
+  // MAIN
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random = new(seed * 7919 + test_name.len() * 104729 + int'(test_name.getc(0)));
+    taps = 3;
+    for (int kind = 0; kind < CHECK_KINDS; kind++) begin
+      fail_count[kind] = 0;
+    end
+    first_failure = "";
+
+    // core side
+    cycle = 0;
+    core_sync1 = 1'b0;
+    core_sync2 = 1'b0;
+    core_reset_edge = 1'b1;
+    core_in_reset = 1'b1;
+    core_armed = 1'b0;
+    core_release = 0;
+    rst_n_request = 1'b0;
+    seq_set_request = 0;
+    seq_hold_request = 1'b0;
+    tx_enable = 1'b1;
+    tx_style = DATA_SIGNAL;
+    tx_gap_permille = 0;
+    tx_gap_cycle = -1;
+    fb_mute_number = -1;
+    fb_drop_number = -1;
+    fb_drop_k = -1;
+    fb_extra_number = -1;
+    fb_extra_delta = 0;
+    seq_set_value = 0;
+    hold_history = '0;
+    history = '0;
+    for (int i = 0; i < 8; i++) begin
+      exp_valid[i] = 1'b0;
+      exp_first[i] = '0;
+      exp_second[i] = '0;
+      exp_ambiguous[i] = 1'b0;
+    end
+    enable_switched = 1'b0;
+    for (int i = 0; i < HISTORY; i++) begin
+      dac_seen[i] = '0;
+    end
+    active = new();
+    late_head = new();
+    loaded = 1'b0;
+    active_written = 1'b0;
+    ram = new();
+    load_expected = 1'b0;
+    load_index = 0;
+    load_lo = 0;
+    load_hi = 0;
+    load_void_until = -1;
+    load_block_from = NEVER;
+    load_late_reported = 1'b0;
+    late_head_until = -1;
+    late_head_either = 1'b0;
+    started = 0;
+    starts_seen = 0;
+    updates_sure = 0;
+    updates_either = 0;
+    void_kind = VOID_NONE;
+    void_value = 0;
+    have_last_start = 1'b0;
+    last_start = 0;
+    last_fb_delay = 0;
+    next_bank = 0;
+    bank_free_lower[0] = 0;
+    bank_free_lower[1] = 0;
+    bank_free_upper[0] = 0;
+    bank_free_upper[1] = 0;
+    engine_free_by = 0;
+    check_start_due = 1'b0;
+    due_count = 0;
+    due_reported = 1'b0;
+    fb_running = 1'b0;
+    fb_origin = 0;
+    fb_k = 0;
+    cfg_ring = config_reset();
+    cfg_staged = cfg_ring;
+    cfg_old = cfg_ring;
+    cfg_new = cfg_ring;
+    cfg_changing = 1'b0;
+    cfg_lo = 0;
+    cfg_hi = 0;
+    coef_busy_lo = -1;
+    coef_busy_hi = -1;
+    count_samples = 0;
+    count_loads = 0;
+    count_swaps = 0;
+    count_updates = 0;
+    count_voids = 0;
+    count_frames = 0;
+    count_sets = 0;
+    count_status = 0;
+    first_in = -1;
+    first_out = -1;
+    measuring = 1'b0;
+    measured_cycles = 0;
+    measured_samples = 0;
+
+    // ring side
+    ring_cycle = 0;
+    ring_sync1 = 1'b0;
+    ring_sync2 = 1'b0;
+    ring_reset_edge = 1'b1;
+    ring_in_reset = 1'b1;
+    ring_armed = 1'b0;
+    ring_rst_n_request = 1'b0;
+    for (int i = 0; i < RECORD; i++) begin
+      rec_in_valid[i] = 1'b0;
+      rec_in_data[i] = '0;
+      rec_functional[i] = 1'b0;
+    end
+    frame_length = 0;
+    ring_replies = 0;
+    reply_frame = '0;
+    reply_length = 0;
+    frame_end_cycle = 0;
+    frame_end_ring = 0;
+    frame_action = ACTION_NONE;
+
+    // pins
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    tx_valid = 1'b0;
+    tx_data = '0;
+    fb_valid = 1'b0;
+    fb_data = '0;
+    seq_set = '0;
+    seq_hold = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    bench_ready = 1'b1;
+
+    case (test_name)
+      "workload":         run_workload();
+      "min_interval":     run_min_interval();
+      "set_change":       run_set_change();
+      "set_change_adapt": run_set_change_adapt();
+      "voids":            run_voids();
+      "core_reset":       run_core_reset();
+      "ring_reset":       run_ring_reset();
+      "both_resets":      run_both_resets();
+      "config":           run_config();
+      "random":           run_random();
+      default: begin
+        fail(CHECK_BENCH, $sformatf("unknown test %s", test_name));
+      end
+    endcase
+    core_wait(20);
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #(WATCHDOG_NS);
+    fail(CHECK_BENCH, "watchdog");
+    finish_run();
+  end
+
+endmodule
