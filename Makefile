@@ -209,11 +209,13 @@ handoff-check: $(HANDOFF)/views.done flow/views_check.tcl
 # The whole sign-off run on the final layout, after every level is rebuilt and the views are written
 # and read back. OWN_CHECK_TARGETS names the project's own checks that belong to it; make -k runs all of
 # them even where the run fails.
-OWN_CHECK_TARGETS ?=
+SIGNOFF_FLAGS ?=
+OWN_CHECK_TARGETS ?= check-floorplan check-floorplan-broken check-clock-tree check-clock-tree-bad check-vt check-vt-bad \
+  scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad bench-random
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 signoff-run: $(GDS) $(NETLIST) handoff-check
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|OPEN)|^ +(fail|error) ' $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG); exit $$status
 
 signoff: signoff-run $(OWN_CHECK_TARGETS)

@@ -10,8 +10,8 @@ SCAN_CHAIN_LIMIT := 400
 # The final routed layout and its netlist, as the fill stage writes them.
 OWN_CHECKS := build/own_checks
 CHECK_LAYOUT ?= $(ROUTED_DEF)
-CHECK_NETLIST ?= $(BUILD)/fill.v
-$(BUILD)/fill.v: $(ROUTED)
+CHECK_NETLIST ?= $(FINAL_NETLIST)
+$(FINAL_NETLIST): $(ROUTED) ;
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
 CHECK_MODELS := $(sort $(wildcard models/*.sv))
 
