@@ -41,6 +41,7 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=config",
+      "+test=random +seed=2",
       "+test=random +seed=3"
     ]
   },

@@ -102,7 +102,7 @@ package dpc_model_pkg;
   endfunction
 
   // FILTER
-  // One cycle of the correction filter: previous is the history word, zero after an invalid cycle or a reset.
+  // One cycle of the correction filter. The history word previous is zero after an invalid cycle or a reset.
   function automatic logic [127:0] filter_word(logic [127:0] data, logic [127:0] previous, logic [159:0] coef, int taps);
     logic [127:0] result;
     longint x;
@@ -165,10 +165,6 @@ package dpc_model_pkg;
     function bit chance(int percent);
       return range(0, 99) < percent;
     endfunction
-
-    function logic [127:0] word128();
-      return {next(), next()};
-    endfunction
   endclass
 
   // COEFFICIENT SET
@@ -227,7 +223,7 @@ package dpc_model_pkg;
       end
     endfunction
 
-    // Word written back to the RAM; bits that the set does not define are taken from previous.
+    // Word written back to the RAM, with the bits that the set does not define taken from previous.
     function logic [255:0] store(int taps, logic [255:0] previous);
       logic [255:0] word;
       logic [19:0] value;
@@ -258,17 +254,6 @@ package dpc_model_pkg;
         end
       end
       return coef_bus;
-    endfunction
-
-    function bit same_coef(dpc_set other, int taps);
-      for (int p = 0; p < PHASES; p++) begin
-        for (int k = 0; k < taps; k++) begin
-          if (get(p, k) != other.get(p, k)) begin
-            return 0;
-          end
-        end
-      end
-      return gain == other.gain;
     endfunction
   endclass
 
@@ -455,7 +440,7 @@ package dpc_model_pkg;
       end
     endfunction
 
-    // A read-back settles a word that was one of two; returns 0 when it matches neither.
+    // A read-back settles a word that was one of two, and 0 is returned when it matches neither.
     function bit check(int index, logic [255:0] value, logic [255:0] mask);
       if (!known[index]) begin
         return 1;

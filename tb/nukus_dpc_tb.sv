@@ -125,7 +125,6 @@ module nukus_dpc_tb;
   bit     core_reset_edge;
   bit     core_in_reset;
   bit     core_armed;
-  longint core_release;
 
   // requests from the test thread, applied on the next falling edge
   bit     rst_n_request;
@@ -208,7 +207,6 @@ module nukus_dpc_tb;
   config_t cfg_old;
   config_t cfg_new;
   bit      cfg_changing;
-  longint  cfg_lo;
   longint  cfg_hi;
 
   // coefficient commands in the core
@@ -250,8 +248,6 @@ module nukus_dpc_tb;
   int         frame_length;
   int         ring_replies;
   logic [47:0] reply_frame;
-  int         reply_length;
-  longint     frame_end_cycle;
   longint     frame_end_ring;
   int         frame_action;
 
@@ -393,7 +389,7 @@ module nukus_dpc_tb;
   end
 
   // RESET SYNCHRONIZER MIRRORS
-  // Two flops as in the specification: the third edge after the pin falls is the first reset edge.
+  // Two flops, so the third edge after the pin falls is the first reset edge.
   always @(posedge clk) begin
     core_reset_edge = !core_sync2;
     core_sync2 = core_sync1;
@@ -407,7 +403,7 @@ module nukus_dpc_tb;
   end
 
   // CORE DOMAIN
-  // Every falling edge: reset effects, outputs of this cycle, sequencing events, inputs, then the model.
+  // Each falling edge takes reset effects, the outputs of this cycle, sequencing events, inputs and then the model.
   always @(negedge clk) begin
     if (bench_ready) begin
       core_step();
@@ -485,11 +481,9 @@ module nukus_dpc_tb;
   function automatic void release_effects();
     note("core leaves reset");
     core_in_reset = 1'b0;
-    core_release = cycle;
     cfg_old = config_reset();
     cfg_new = cfg_ring;
     cfg_changing = 1'b1;
-    cfg_lo = cycle;
     cfg_hi = ring_in_reset ? NEVER : cycle + RESEND_BOUND;
     enable_switched = 1'b0;
     if (cfg_ring.ctrl[0]) begin
@@ -785,7 +779,7 @@ module nukus_dpc_tb;
     fb_segment = segment;
   endfunction
 
-  // Window closed: void, or align, accumulate and queue the update.
+  // At the window's end a segment is void, or it is aligned and its update is queued.
   function automatic void resolve(dpc_segment segment);
     int cause;
     dpc_set base;
@@ -875,7 +869,7 @@ module nukus_dpc_tb;
     return 16'(clamp(value, 16));
   endfunction
 
-  // Decimated loopback: sample k in cycle s + f + floor(D*k/8), measuring transmit index offset + D*k.
+  // Sample k of the decimated loopback arrives in cycle s + f + floor(D*k/8) and measures transmit index offset + D*k.
   function automatic void drive_feedback();
     longint due;
     bit deliver;
@@ -1014,10 +1008,7 @@ module nukus_dpc_tb;
       ring_in_reset = 1'b1;
       cfg_ring = config_reset();
       if (!core_in_reset) begin
-        if (!cfg_changing) begin
-          cfg_changing = 1'b1;
-          cfg_lo = cycle;
-        end
+        cfg_changing = 1'b1;
         cfg_new = cfg_ring;
         cfg_hi = NEVER;
         if (cfg_old.ctrl[0] != cfg_new.ctrl[0]) begin
@@ -1069,7 +1060,6 @@ module nukus_dpc_tb;
       end
     end
     reply_frame = {frame_out[5], frame_out[4], frame_out[3], frame_out[2], frame_out[1], frame_out[0]};
-    reply_length = frame_length;
     ring_replies = ring_replies + 1;
     count_frames = count_frames + 1;
   endfunction
@@ -1118,7 +1108,6 @@ module nukus_dpc_tb;
       ring_in_valid = queue_valid.pop_front();
       ring_in_data = queue_data.pop_front();
       if (ring_in_valid && (queue_valid.size() == 0 || !queue_valid[0])) begin
-        frame_end_cycle = cycle;
         frame_end_ring = ring_cycle;
         frame_action_now();
       end
@@ -1165,7 +1154,6 @@ module nukus_dpc_tb;
     end
     if (!cfg_changing) begin
       cfg_changing = 1'b1;
-      cfg_lo = t;
       enable_switched = 1'b0;
     end
     cfg_new = cfg_ring;
@@ -1549,7 +1537,7 @@ module nukus_dpc_tb;
         end
       end
       VOID_SET_CHANGE: begin
-        if (cause[2] !== 1'b1 && cause[3] !== 1'b1) begin
+        if ((cause & (CAUSE_SET_CHANGE | CAUSE_INDEX)) == 0) begin
           fail(CHECK_REGISTER, $sformatf("VOID_CAUSE %h, expected SET_CHANGE", cause));
         end
       end
@@ -1585,7 +1573,7 @@ module nukus_dpc_tb;
   endtask
 
   // RUN: WORKLOAD
-  // Eight valid samples in every cycle with adaptation on; gives the throughput, the latency and the activity for power.
+  // Eight valid samples in every cycle with adaptation on, for the throughput, the latency and the activity for power.
   task automatic run_workload();
     start_run();
     tx_style = DATA_SIGNAL;
@@ -1651,7 +1639,7 @@ module nukus_dpc_tb;
   endtask
 
   // RUN: SET CHANGES
-  // Fixed latency t+8 with adaptation off, with seq_hold high and right after reset; reloads and ring writes.
+  // Set changes with adaptation off, with seq_hold high and right after reset, then reloads and ring writes.
   task automatic run_set_change();
     logic [255:0] word;
     int mark;
@@ -1665,7 +1653,7 @@ module nukus_dpc_tb;
     wait_load();
     core_wait(50);
 
-    // right after a core reset: first load, then a change in the cycle after its swap
+    // first load after a core reset, then a change in the cycle after its swap
     core_reset_pulse(CORE_RESET_CYCLES);
     wait_load();
     seq_set_request = 5;
@@ -1719,7 +1707,7 @@ module nukus_dpc_tb;
     reload();
     check_set(6);
 
-    // ring write of the active index as a set change away from it starts: the ring's values win
+    // ring write of the active index as a set change away from it starts
     set_ctrl(3);
     wait_starts(2);
     set_ctrl(1);
@@ -2131,7 +2119,7 @@ module nukus_dpc_tb;
   endtask
 
   // RUN: CONFIGURATION AND RING
-  // Register map, forwarding rules, refused commands, settings written mid-segment, seq_hold with an update waiting, STEP limits.
+  // Register map, forwarding, refused commands, settings written mid-segment, seq_hold with an update waiting and STEP limits.
   task automatic run_config();
     logic [31:0] value;
     logic [47:0] reply;
@@ -2140,7 +2128,7 @@ module nukus_dpc_tb;
     longint start;
     int mark;
     logic [255:0] word;
-    logic [7:0] unmapped [5] = '{8'h2C, 8'h30, 8'h3C, 8'h60, 8'hFC};
+    logic [7:0] unmapped [7] = '{8'h2C, 8'h30, 8'h3C, 8'h41, 8'h5E, 8'h60, 8'hFC};
 
     start_run();
     tx_style = DATA_FULL;
@@ -2220,6 +2208,26 @@ module nukus_dpc_tb;
     ram.write(0, word);
     check_set(0);
 
+    // an unaligned address inside the window is unmapped, so a busy command does not lock it
+    @(posedge ring_clk);
+    mark = ring_replies;
+    frame_action = ACTION_COEF;
+    ring_push({32'd2, REG_COEF_CMD, 8'h80}, 6);
+    ring_push({32'hFFFF_FFFF, 8'h41, 8'h80}, 6);
+    for (int i = 0; i < 40 && ring_replies < mark + 2; i++) begin
+      @(posedge ring_clk);
+    end
+    if (ring_replies < mark + 2 || reply_frame[5] !== 1'b0) begin
+      fail(CHECK_RING, "a write to an unaligned window address was refused during a command");
+    end
+    value = 32'h1;
+    for (int i = 0; i < POLLS && value[0]; i++) begin
+      reg_read(REG_COEF_CMD, value);
+    end
+    coef_busy_hi = cycle;
+    check_set(0);
+    expect_register(8'h41, 32'h0);
+
     // sets and adaptation
     load_sets(0, 4, 0);
     configure(700, 20, 60, 9, 14);
@@ -2249,7 +2257,7 @@ module nukus_dpc_tb;
     set_ctrl(3);
     wait_starts(2);
 
-    // seq_hold with an update waiting for the shadow: back-to-back segments finish after the next start
+    // seq_hold with an update waiting for the shadow, from back-to-back segments
     set_ctrl(1);
     wait_quiet();
     configure(1, 20, 60, 9, 14);
@@ -2369,7 +2377,6 @@ module nukus_dpc_tb;
     core_reset_edge = 1'b1;
     core_in_reset = 1'b1;
     core_armed = 1'b0;
-    core_release = 0;
     rst_n_request = 1'b0;
     seq_set_request = 0;
     seq_hold_request = 1'b0;
@@ -2435,7 +2442,6 @@ module nukus_dpc_tb;
     cfg_old = cfg_ring;
     cfg_new = cfg_ring;
     cfg_changing = 1'b0;
-    cfg_lo = 0;
     cfg_hi = 0;
     coef_busy_lo = -1;
     coef_busy_hi = -1;
@@ -2469,8 +2475,6 @@ module nukus_dpc_tb;
     frame_length = 0;
     ring_replies = 0;
     reply_frame = '0;
-    reply_length = 0;
-    frame_end_cycle = 0;
     frame_end_ring = 0;
     frame_action = ACTION_NONE;
 
