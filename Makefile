@@ -8,7 +8,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
+.PHONY: all layout-picture synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -117,6 +117,12 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 picture: $(PICTURE)
+
+# The README's picture is the final layout, drawn the same way and committed with this rule.
+doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1
+
+layout-picture: doc/layout.png
 
 # FLOORPLAN CHECK
 # The placed design against the floorplan and scan targets. The broken copy has one lane register

@@ -51,7 +51,7 @@ Review of the plan
      - Each segment carries its set index. A set change voids every segment
        that has not updated and clears the accumulators and the shadow's
        ready flag before it writes back and loads.
-     - ``set_change_inflight``
+     - ``set_change_adapt``
    * - R5
      - The window closed only when the index passed 2047. With no
        ``fb_valid`` it never closed, and one lost sample shifted later samples
@@ -59,7 +59,7 @@ Review of the plan
      - medium
      - The window closes at a fixed cycle, and a count other than N(D) voids
        the segment and sets ``VOID_CAUSE.COUNT``.
-     - ``feedback_faults``
+     - ``voids``
    * - R6
      - Toggle handshakes between the clocks lost or repeated a transfer when
        one domain was reset alone.
@@ -67,20 +67,20 @@ Review of the plan
      - Four-phase handshakes, idle at zero on both sides. The configuration
        is sent again after a core reset, and ring commands are refused while
        either domain is in reset.
-     - ``reset_core``, ``reset_ring``, ``reset_both``
+     - ``core_reset``, ``ring_reset``, ``both_resets``
    * - R7
      - With T = 4, lane 0 needs lane 5 of the previous cycle, but only lanes 6
        and 7 were carried across the band.
      - medium
      - The wrap carries lanes 9-T to 7 into lanes 0 to T-2.
-     - ``make filter-compare`` (T = 2, 3, 4)
+     - ``make filter-compare`` (TAPS = 2, 3, 4)
    * - R8
      - The 84 um macro row and a 37 um lane band fixed the core height, so
        54% utilization needed at least 6,430 um2 of cells.
      - high
      - The outline is derived from the synthesized netlist, and the lane band
        takes the height left above the macro row.
-     - Floorplan check on the placed design
+     - Floorplan check on the placed design (runs R02, R03)
    * - R9
      - A lane slice of 17 rows cannot hold the 22-bit products or the 25-bit
        sum as single columns, so every filter register could not lie in its
@@ -109,7 +109,7 @@ Second review of the plan
      - high
      - The write-back is skipped unless the store is loaded, the index
        changes and the ring has not written the active index since the load.
-     - ``stored_sets``
+     - ``set_change``
    * - S2
      - The window of 258 cycles admits 2064 sample positions but the expected
        count covered 2048. At D = 15 every good segment was void, and one
@@ -118,7 +118,7 @@ Second review of the plan
      - The arrival cycle of sample k is specified, and the expected count is
        N(D) = floor(2063/D) + 1. Samples with n(k) > 2047 are skipped in
        alignment.
-     - ``feedback_faults`` (D = 15)
+     - ``voids`` (D = 15)
    * - S3
      - An asynchronous reset assertion into synchronous-reset flops reached
        the write enable and the address of the coefficient RAM on different
@@ -126,21 +126,21 @@ Second review of the plan
      - high
      - Assertion and release are both synchronized by two plain flops, so
        reset is an ordinary timed synchronous path.
-     - Reset synchronizer structure, ``reset_core``
+     - Reset synchronizer structure, ``core_reset``
    * - S4
      - A new offset written while a captured segment was still aligning was
        used for its remaining samples, which gave a large false update.
      - medium
      - Each segment latches offset, D, ``FB_DELAY``, step, its set index and
        gain at its start.
-     - ``config_midsegment``
+     - ``config``
    * - S5
      - With ``seq_hold`` high a second update overwrote a shadow that had not
        yet become active, and which set it read from was open.
      - medium
      - Updates are computed from the active set and wait while the shadow is
        ready, until it is swapped or cleared.
-     - ``config_midsegment``
+     - ``config``
 
 Review of the specification
 ---------------------------
@@ -175,7 +175,7 @@ the requirements and the specification.
      - A short frame has its header changed as usual and is not executed.
        Six consecutive bytes are a frame. The refusal is decided when the
        header leaves.
-     - ``ring_access``
+     - ``config``
    * - V3
      - The load after a core reset depends on the configuration transfer, so
        it cannot finish 8 cycles after reset.
@@ -188,21 +188,21 @@ the requirements and the specification.
        so a counter could be sampled mid-change.
      - medium
      - The core holds both from its acknowledge until the request falls.
-     - ``ring_access``; crossing check
+     - ``config``; sign-off ``crossings``
    * - V5
      - A reload written after a configuration write could reach the core
        first, and a reload's index and completion were open.
      - medium
      - Commands wait for pending configuration transfers. A reload takes
        ``seq_set`` and is done when the core takes it.
-     - ``stored_sets``
+     - ``set_change``
    * - V6
      - A set change and a ring write to the new index arriving in one cycle
        had two visible outcomes, and the bench cannot steer the cycle.
      - medium
      - The sequence goes first in the core, and the interface lists both
        outcomes as seen from the ring.
-     - ``set_change_inflight``
+     - ``set_change_adapt``
    * - V7
      - The floorplan figures were missing. At about 50,000 cells the
        transmit RAMs may take most of the core height.
@@ -216,7 +216,7 @@ the requirements and the specification.
        that had no correction.
      - medium
      - Such a capture cycle voids the segment (``TX_GAP``).
-     - ``config_midsegment``
+     - ``config``
    * - V9
      - The SRAM timing views are typical only, so figures on their paths are
        not true SS or FF figures.
@@ -229,27 +229,27 @@ the requirements and the specification.
        write-back.
      - low
      - A write-back writes zeros to every unused bit.
-     - ``stored_sets``
+     - ``set_change``
    * - V11
      - Outputs between a reset's pin assertion and its synchronized effect
        were undefined, and a forwarded frame could be cut.
      - low
      - The specification gives the edges, and a cut frame is not executed
        downstream.
-     - ``reset_core``, ``reset_ring``
+     - ``core_reset``, ``ring_reset``
    * - V12
      - ``VOID_CAUSE.INDEX`` could never be set, because a set change voids
        every segment first.
      - low
      - The index comparison and its cause bit were removed. Void counting
        is specified.
-     - ``set_change_inflight``
+     - ``set_change_adapt``
    * - V13
      - An update can stay in the shadow while adaptation is off.
      - low
      - Intended: the shadow waits for the next segment start, and a set
        change discards it.
-     - ``config_midsegment``
+     - ``config``
    * - V14
      - Several latencies and orders needed by a bench were open.
      - low
