@@ -59,3 +59,13 @@ simulate = poppy sim --threads 4 $(addprefix -G ,$(3)) -f $(1) --top $(2) $(4) >
 # Two-state simulation from a random start state of the design's flops and memories.
 # $(call simulate_random,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
 simulate_random = poppy sim --threads 4 --two-state=random:$(3) --two-state-module $(DESIGN) -f $(1) --top $(2) $(4) > $(5) 2>&1
+
+# TOOLS PRESENT
+# CI stops here when a tool that the checks need is not installed.
+TOOL_COMMANDS := signoff gatesyn laypnr poppy eqcheck openroad verilator klayout
+
+.PHONY: tools-check
+tools-check:
+	@missing=0; for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; test $$missing -eq 0
