@@ -242,7 +242,7 @@ FILTER_TAPS := 2 3 4
 
 bench:
 	@mkdir -p $(VERIFY)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/bench > $(VERIFY)/bench.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/bench > $(VERIFY)/bench.log 2>&1 \
 	  || { grep -E '^(FAIL|ERROR)|^ +(fail|error)' $(VERIFY)/bench.log; exit 1; }
 	@grep -E '^(PASS|N/A|SIGNOFF)|survivor' $(VERIFY)/bench.log
 

@@ -489,3 +489,13 @@ Every input port is driven by ``BUFx4f_ASAP7_75t_L``, and every output port
 drives 4 fF, a short wire into one neighbouring flop. Every port is
 registered directly inside the block, so the budgets leave most of the cycle
 for the wire from the pin to its register.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 395475d, the commit that gave the first clean
+sign-off. With 54% starting utilization the frozen netlist gives a die of
+168.885 x 112.590 um (19,015 um2) and a core of 164.538 x 108.270 um
+(17,815 um2). This outline is now fixed. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, given in its
+commit.

@@ -13,7 +13,7 @@ lane band, 9 rows a slice. That is below the 16 rows of the plan but above
 its floor of 8, so the macro row stands and registers fold into more columns.
 
 Result. WNS -28.2 ps at one endpoint, TNS -28.2 ps, 26,191 cells, 57.0%
-utilization, 27.7% SLVT. The milestone bar is -45 ps, so it is met, with
+utilization, 27.7% SLVT. The bar for placement is -45 ps (5% of the period), so it is met, with
 little to spare. Earlier runs on older RTL gave +26 to +39 ps.
 
 Worst paths, all dominated by logic:

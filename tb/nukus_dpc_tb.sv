@@ -303,7 +303,7 @@ module nukus_dpc_tb;
     $finish;
   endtask
 
-  // SMALL HELPERS
+  // SMALL UTILITIES
   function automatic config_t config_reset();
     config_t value;
     value.ctrl = 0;
@@ -1164,7 +1164,7 @@ module nukus_dpc_tb;
     end
   endfunction
 
-  // TIMING HELPERS
+  // TIMING UTILITIES
   task automatic core_wait(int count);
     repeat (count) @(posedge clk);
   endtask
