@@ -38,4 +38,7 @@ synchronizer, a filter without rounding).
 Not checked by this run: the clock-path slew at the final layout against an
 SDC limit, because the SDC sets none; the figures of paths through the SRAMs
 are estimates, because their views are typical only. The mutant survivors
-11, 28 and 99 are discussed in the README.
+11, 28 and 99 of this run were answered afterwards: a bench test now catches
+28 (commit fe9a73d, and a sign-off run of the function checks with
+``--record`` on the same layout shows it caught), while 11 and 99 cannot be
+seen at the ports within the specification and are listed in the README.
