@@ -98,7 +98,7 @@ module filter_compare_tb #(
   end
 
   // COMPARE AND DRIVE
-  // Everything happens on the falling edge: outputs of this cycle are read, then the next inputs are driven.
+  // Outputs of this cycle are read on the falling edge, then the next inputs are driven.
   always @(negedge clk) begin
     int data_mode;
     int coef_mode;
