@@ -238,7 +238,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 BENCH_RUNS := workload core_reset ring_reset both_resets
 FILTER_TAPS := 2 3 4
 
-.PHONY: bench filter-compare filter-compare-bad bench-random ci
+.PHONY: bench bench-four-state filter-compare filter-compare-bad bench-random ci
 
 bench:
 	@mkdir -p $(VERIFY)
@@ -268,9 +268,19 @@ bench-random: $(VERIFY)/bench.f
 	  echo "$$run from random start $$seed: BENCH PASS"; \
 	done; done
 
+# Every run of the bench in the simulator's four-state mode, as the sign-off runs them in two states.
+FOUR_STATE_RUNS := workload min_interval set_change set_change_adapt voids core_reset ring_reset both_resets config random:2 random:3
+
+bench-four-state: $(VERIFY)/bench.f
+	@for entry in $(FOUR_STATE_RUNS); do run=$${entry%%:*}; seed=1; case $$entry in *:*) seed=$${entry#*:};; esac; \
+	  $(call simulate,$<,nukus_dpc_tb,,+test=$$run +seed=$$seed,$(VERIFY)/four_state_$$run.$$seed.log); \
+	  tail -1 $(VERIFY)/four_state_$$run.$$seed.log | grep -q '^BENCH PASS' || { echo "$$run seed $$seed failed in four states"; tail -3 $(VERIFY)/four_state_$$run.$$seed.log; exit 1; }; \
+	  echo "$$run seed $$seed in four states: BENCH PASS"; \
+	done
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them.
-CI_STEPS := bench filter-compare filter-compare-bad bench-random xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken early
+CI_STEPS := bench bench-four-state filter-compare filter-compare-bad bench-random xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken early
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
