@@ -272,8 +272,8 @@ The sequencer holds a start until the conditions above hold, so a small
 ``INTERVAL`` runs segments at the smallest interval that they allow. Two
 rules bound it. The window of one segment closes f+258 cycles after its start,
 so starts are at least f+258 apart. The LMS engine aligns and updates one
-segment at a time, in at most 2*N(D) + 4T + 10 cycles, and a segment cannot
-start while it holds the engine's previous segment of the same bank. Back-to-back
+segment at a time, in at most 2*N(D) + 4T + 10 cycles, and no segment starts on a
+bank whose previous segment the engine has not finished. Back-to-back
 segments therefore settle at an interval of at least f+258 and at most
 max(f+258, 2*N(D) + 4T + 10) cycles, which is max(f+258, 486) for D = 9 and
 T = 4.
