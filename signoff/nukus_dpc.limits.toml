@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 placed cells
+cells = 64000                  # ceiling: twice the corrected size of about 32,000 placed cells
 
 [limits]
 ir_drop_pct = 2
@@ -65,3 +65,9 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 168.885 x 112.590 um at 54% start utilization
+[[goal]]
+figure = "die_area_um2"
+min = 19014.0
+max = 19015.5
