@@ -13,28 +13,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CORE SIZE
-# Taps are counted as one cell per row every tap distance, which the first pass refines.
-set tap_cell [[ord::get_db] findMaster $tap_master]
-set tap_area [expr {[$tap_cell getWidth] * [$tap_cell getHeight] / double($dbu * $dbu)}]
-set core_height 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [expr {$aspect * ($core_height + 2 * $core_margin) - 2 * $core_margin}]
-  set taps [expr {$core_height / $row_height * (2 + $core_width / $tap_distance)}]
-  set needed [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-  set core_height [expr {(-$core_margin + sqrt($core_margin ** 2 + 6.0 * $needed)) / 3.0}]
-}
-set rows [expr {int(ceil($core_height / $row_height))}]
+# CORE
+# The die is the outline frozen with the RTL, and the core is the whole rows and sites inside its
+# margin. Taps are counted as one cell per row every tap distance.
+lassign $die_size die_width die_height
+set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-6))}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {$aspect * $die_height}]
-set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width))}]
+set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width + 1e-6))}]
 set core_width [expr {$sites * $site_width}]
 set core_left [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
+set core_bottom [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
+set tap_cell [[ord::get_db] findMaster $tap_master]
+set tap_area [expr {[$tap_cell getWidth] * [$tap_cell getHeight] / double($dbu * $dbu)}]
+set taps [expr {$rows * (2 + $core_width / $tap_distance)}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $core_margin [expr {$core_left + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # ROUTING LAYERS

@@ -7,8 +7,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG* SDFL*}
 
 # FLOORPLAN
-set utilization 0.54
-set aspect 1.5                      ;# die width over height
+# The outline was sized at RTL freeze for 54% start utilization at an aspect of 1.5, and is fixed.
+set die_size {168.885 112.590}
 set core_margin 2.16                ;# die edge to core, eight rows
 set row_height 0.27
 set lanes 8

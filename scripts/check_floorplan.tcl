@@ -34,13 +34,15 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # OUTLINE AND UTILIZATION
-# The core was sized at the planned start, and taps, scan and repair may add at most ten points.
+# The die is the outline frozen with the RTL, sized for 54% at the start, and taps, scan and repair
+# may add at most ten points.
 set offenders {}
-if {abs($die_width / $die_height - 1.5) > 0.001} {
-  lappend offenders [format "die %.3f x %.3f um is not 1.5:1 east-west" $die_width $die_height]
+lassign $die_size frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 0.0005 || abs($die_height - $frozen_height) > 0.0005} {
+  lappend offenders [format "die %.3f x %.3f um is not the frozen %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
 }
-if {$utilization != 0.54} {
-  lappend offenders "settings start at $utilization"
+if {$frozen_width != 168.885 || $frozen_height != 112.590} {
+  lappend offenders "settings give the die as $die_size"
 }
 set area 0.0
 foreach inst [$block getInsts] {
