@@ -73,7 +73,9 @@ set slice_registers {
   out_q       4 16
   valid_q     4 5
 }
-set slice_stages 5
+set stage_centres {0.38 0.61 0.78 0.885 0.955}   ;# share of the core width from the west
+set staggered_stage 1
+set lane_stagger 10.8                            ;# odd lanes, east
 
 # PLACEMENT
 set place_density 0.62

@@ -74,8 +74,10 @@ proc clear_of_taps {x width} {
 
 # COLUMNS
 # A word stands in bit order from the top of its slice and folds into the next column where it is
-# taller than the slice. The columns of a stage stand side by side in the middle of the stage's
-# share of the width, at the same places in every lane.
+# taller than the slice. The columns of a stage stand side by side around the stage's centre, and the
+# widest stages stand above the logic south of the band, where their wires can leave it. The stage
+# whose columns form the widest wall is moved east in odd lanes, so that its wall covers only half
+# of the band at any place.
 set column_width 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -100,10 +102,10 @@ foreach {register stage word} $slice_registers {
   }
 }
 
-set stage_width [expr {($core_right - $core_left) / double($slice_stages)}]
 set column_x {}
 dict for {stage columns} $stage_columns {
-  set x [expr {$core_left + round(($stage + 0.5) * $stage_width - [llength $columns] * $column_pitch / 2.0)}]
+  set centre [expr {$core_left + [lindex $stage_centres $stage] * ($core_right - $core_left)}]
+  set x [expr {round($centre - [llength $columns] * $column_pitch / 2.0)}]
   set x [expr {$x - $x % round(0.054 * $dbu)}]
   foreach column $columns {
     set x [clear_of_taps $x $column_width]
@@ -123,6 +125,9 @@ dict for {key bits} $found {
     set bit [expr {$bit - [dict get $lowest $register]}]
     set offset [expr {$bit % $word}]
     set x [dict get $column_x $register [expr {$bit / $word}] [expr {$offset / $slice_rows}]]
+    if {$lane % 2 && [dict get $register_stage $register] == $staggered_stage} {
+      set x [clear_of_taps [expr {$x + round($lane_stagger * $dbu)}] $column_width]
+    }
     set y [expr {$slice_top - ($offset % $slice_rows + 1) * $row_step}]
     $inst setOrient [dict get $row_orient $y]
     $inst setLocation $x $y
