@@ -4,6 +4,11 @@ create_clock -name clk -period 909 [get_ports clk]
 # RING CLOCK
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 
+# CLOCK-PATH TRANSITION
+# The tree is held to 60 ps at every corner, the figure that sign-off allows at the clock pins at TT,
+# so the slow corner binds (specification, section Clocking).
+set_max_transition -clock_path 60 [all_clocks]
+
 # UNCERTAINTY
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -459,6 +459,14 @@ modes, because the upconversion block and the DAC interface launch and
 capture at our edges with their clocks balanced at the top. The ring clock has
 its own small tree.
 
+The transition on every clock path is limited to 60 ps at every corner and in
+both modes, by ``set_max_transition -clock_path`` in the constraints. Sign-off
+allows 60 ps at the clock pins at TT. Slews at SS are about a third larger
+than at TT, so holding the same figure at SS binds the tree there and leaves
+the TT check that margin. The tree is built to 50 ps at SS, which leaves
+10 ps for extraction after routing. ``make signoff`` reads the slew at every
+pin of both trees at SS, TT and FF in each mode, and fails where one is over.
+
 Port budgets
 ------------
 
