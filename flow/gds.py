@@ -13,6 +13,7 @@ options.lefdef_config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] +
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(os.environ["GDS_DEF"], options)
+block = layout.top_cell()
 
 # CELL LAYOUTS
 # The cells' own layouts replace their abstracts. The SRAM models ship no layout and stay abstracts.
@@ -21,4 +22,8 @@ merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.Ov
 for gds in os.environ["CELL_GDS"].split():
     layout.read(gds, merge)
 
-layout.write(os.environ["GDS_OUT"])
+# Only the block and the cells under it are written, since the merge leaves every unused cell of the
+# kit as a top cell of its own.
+save = pya.SaveLayoutOptions()
+save.select_cell(block.cell_index())
+layout.write(os.environ["GDS_OUT"], save)
