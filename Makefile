@@ -8,7 +8,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 include tools/tools.mk
 
-.PHONY: all layout-picture synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
+.PHONY: all layout-picture congestion-map synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,11 +118,15 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 
 picture: $(PICTURE)
 
-# The README's picture is the final layout, drawn the same way and committed with this rule.
-doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
-	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1
 
-layout-picture: doc/layout.png
+# CONGESTION MAP
+# The gcells over capacity in the route stage's congestion report, drawn on the placement that it routed.
+CONGESTION_MAP := $(BUILD)/congestion.png
+$(CONGESTION_MAP): $(call stage_db,route) scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/reports/route/congestion.rpt $(BUILD)/cts.def $@
+
+congestion-map: $(CONGESTION_MAP)
+
 
 # FLOORPLAN CHECK
 # The placed design against the floorplan and scan targets. The broken copy has one lane register
@@ -179,9 +183,18 @@ $(GDS): $(ROUTED_DEF) flow/gds.py
 
 gds: $(GDS)
 
+# The README's picture is the final layout with its cells coloured by unit, drawn from the DEF and
+# committed with this rule.
+doc/layout.png: $(ROUTED_DEF) flow/layout_picture.py
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py > $(BUILD)/logs/layout_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
+
+layout-picture: doc/layout.png
+
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, Liberty and SPEF at SS and FF, and the constraints by mode, all from the
 # final layout. Every view is written in a session of its own, so each Liberty file holds one corner.
+# views.done records the layout that the views were written from.
 HANDOFF := build/handoff
 $(eval $(call stamp,handoff,$(ROUTED) $(GDS) flow/views.tcl $(CONSTRAINTS),$(SLOW_LIBS) $(FAST_LIBS)))
 
@@ -200,14 +213,16 @@ $(HANDOFF)/views.done: $(STAMPS)/handoff.sha
 	$(call view,sdc,SS,func,$(SLOW_LIBS))
 	$(call view,sdc,SS,shift,$(SLOW_LIBS))
 	cp $(GDS) $(HANDOFF)/gds/
-	@touch $@
+	sha256sum $(ROUTED) $(ROUTED_DEF) $(GDS) > $@
 
 handoff: $(HANDOFF)/views.done
 	@find $(HANDOFF) -type f ! -path '*/logs/*' ! -name views.done | sort
 
-# The views are read back as a top reads them, in a fresh OpenROAD session.
+# The views are read back as a top reads them, in a fresh OpenROAD session: the LEF and both Liberty
+# views, then the netlist with each SDC and each SPEF. The kit's own libraries warn of timing groups
+# on output pins (STA-1212), which the check suppresses; any other message fails it.
 handoff-check: $(HANDOFF)/views.done flow/views_check.tcl
-	VIEW_OUT=$(HANDOFF) openroad -no_splash -exit flow/views_check.tcl > $(HANDOFF)/logs/check.log 2>&1; status=$$?; \
+	VIEW_OUT=$(HANDOFF) VIEW_LIBS="$(SLOW_LIBS)" openroad -no_splash -exit -threads 4 flow/views_check.tcl > $(HANDOFF)/logs/check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|lef)' $(HANDOFF)/logs/check.log; \
 	  if grep -E 'WARNING|ERROR|Error' $(HANDOFF)/logs/check.log; then exit 1; fi; exit $$status
 
@@ -217,7 +232,8 @@ handoff-check: $(HANDOFF)/views.done flow/views_check.tcl
 # them even where the run fails.
 SIGNOFF_FLAGS ?=
 OWN_CHECK_TARGETS ?= check-floorplan check-floorplan-broken check-clock-tree check-clock-tree-bad check-vt check-vt-bad \
-  scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad bench-random
+  scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad bench-random \
+  load-check load-check-bad
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 signoff-run: $(GDS) $(NETLIST) handoff-check
@@ -229,6 +245,7 @@ signoff: signoff-run $(OWN_CHECK_TARGETS)
 # OWN CHECKS
 # The targets that sign-off does not measure, on the routed layout.
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # VERIFICATION
 # The bench and its mutants are judged by sign-off. The filter comparison and the runs from random

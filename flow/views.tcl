@@ -12,6 +12,21 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 
+# PARASITICS
+# The timer sees extracted wires only once their SPEF is read back, or at once with -for_timing.
+# They come before the constraints, which set the port budgets against the clock arrival with wires,
+# as sign-off does. Without them the model times every arc without wires.
+source $platform/setRC.tcl
+if {$::env(VIEW_KIND) eq "timing"} {
+  file mkdir $out/spef
+  set spef $out/spef/${design}_$corner.spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+
 # CONSTRAINTS
 # The Liberty views are written without the input drivers of the constraints, which the top's own cells
 # replace. Written in, they would count in every arc of the views.
@@ -21,14 +36,11 @@ if {$::env(VIEW_KIND) eq "timing"} {
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 switch $::env(VIEW_KIND) {
   timing {
-    file mkdir $out/lib $out/spef
+    file mkdir $out/lib
     write_timing_model -library_name ${design}_$corner $out/lib/${design}_$corner.lib
-    write_spef $out/spef/${design}_$corner.spef
   }
   sdc {
     file mkdir $out/sdc

@@ -1,0 +1,46 @@
+.PHONY: load-check load-check-bad
+
+# TOP OWNER'S LOAD CHECK
+# The hand-off views as chip integration receives them: read with the kit into a small top at SS and
+# FF, the block placed in a die of its own against the integration notes, the top timed, and the
+# view's port figures compared with the block's own sign-off at the same corner. The sign-off run
+# must be of the same layout, since its parasitics give the block's own port slacks.
+# The view leaves the 5% derates out of the block's own clock paths and takes its wires from the
+# flow's extraction rather than sign-off's, which together move a port's slack by up to about 20 ps
+# at SS.
+LOAD_TOLERANCE_PS := 25
+LOAD_CHECKS := build/own_checks/load
+LOAD_VIEWS ?= $(HANDOFF)
+LOAD_LAYOUT ?= $(ROUTED_DEF)
+LOAD_SIGNOFF ?= build/signoff/$(DESIGN)
+LOAD_TOP := tests/cases/load_top.v
+
+# The top's netlist follows the block's ports in the RTL.
+$(LOAD_TOP): tests/cases/load_top.py rtl/$(DESIGN).sv
+	python3 tests/cases/load_top.py rtl/$(DESIGN).sv $@
+
+# $(call load_check,VIEWS,FOLDER)
+define load_check
+	scripts/load_check --views $(1) --folder $(2) --layout $(LOAD_LAYOUT) --signoff $(LOAD_SIGNOFF) \
+	  --constraints constraints/func.sdc --notes doc/integration.rst --top $(LOAD_TOP) --top-sdc tests/cases/load_top.sdc \
+	  --tolerance $(LOAD_TOLERANCE_PS) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --cell-lefs $(CELL_LEFS) \
+	  --macro-lefs $(MACRO_LEFS) --macros $(MACROS) --libs-SS $(call corner_libs,SS) --libs-FF $(call corner_libs,FF) \
+	  > $(2).log 2>&1
+endef
+
+load-check: $(LOAD_VIEWS)/views.done $(LOAD_TOP)
+	@mkdir -p $(LOAD_CHECKS)
+	@$(call load_check,$(LOAD_VIEWS),$(LOAD_CHECKS)/views); status=$$?; \
+	  grep -E '^(PASS|FAIL|WAIVED|clock)' $(LOAD_CHECKS)/views.log || tail -5 $(LOAD_CHECKS)/views.log; exit $$status
+
+# The broken views have the LEF's tx_valid pin on the east edge instead of the west, which the
+# check must find.
+LOAD_BAD := $(LOAD_CHECKS)/bad/lef_pins_moved
+
+load-check-bad: $(LOAD_VIEWS)/views.done $(LOAD_TOP) tests/cases/lef_pins_moved.py
+	@rm -rf $(LOAD_BAD) && mkdir -p $(LOAD_BAD)
+	@python3 tests/cases/lef_pins_moved.py $(LOAD_VIEWS) $(LOAD_BAD)/views > $(LOAD_BAD)/edit.log 2>&1 || { cat $(LOAD_BAD)/edit.log; exit 1; }
+	@if $(call load_check,$(LOAD_BAD)/views,$(LOAD_BAD)/check); then \
+	  echo "the load check passed a LEF pin on the wrong edge"; exit 1; fi
+	@grep -q '^FAIL pin edges: .*tx_valid east not west' $(LOAD_BAD)/check.log || { echo "the load check failed for another cause"; grep '^FAIL' $(LOAD_BAD)/check.log; exit 1; }
+	@grep '^FAIL' $(LOAD_BAD)/check.log
