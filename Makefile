@@ -120,12 +120,13 @@ picture: $(PICTURE)
 
 
 # CONGESTION MAP
-# The gcells over capacity in the route stage's congestion report, drawn on the placement that it routed.
-CONGESTION_MAP := $(BUILD)/congestion.png
-$(CONGESTION_MAP): $(call stage_db,route) scripts/congestion_map.py
-	python3 scripts/congestion_map.py $(BUILD)/reports/route/congestion.rpt $(BUILD)/cts.def $@
+# The gcells over capacity at the first global route and at the last, drawn on the placement that
+# they routed.
+CONGESTION_MAPS := $(BUILD)/congestion_first.png $(BUILD)/congestion.png
+$(CONGESTION_MAPS): $(BUILD)/%.png: $(call stage_db,route) scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/reports/route/$*.rpt $(BUILD)/cts.def $@
 
-congestion-map: $(CONGESTION_MAP)
+congestion-map: $(CONGESTION_MAPS)
 
 
 # FLOORPLAN CHECK

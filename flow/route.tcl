@@ -7,7 +7,17 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+# The router writes no congestion report where nothing overflows, and incremental routing writes it
+# again, so the first global route's report is kept apart and an empty one stands for no overflow.
+proc congestion_report {name} {
+  if {![file exists $::reports/congestion.rpt]} {
+    close [open $::reports/congestion.rpt w]
+  }
+  file rename -force $::reports/congestion.rpt $::reports/$name.rpt
+}
+file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt
+congestion_report congestion_first
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -41,5 +51,6 @@ if {[info exists ::env(ROUTE_REPAIR_HOOK)]} {
 }
 check_placement -verbose
 check_antennas -report_file $reports/antennas.rpt
+congestion_report congestion
 
 write_db $stage_out
