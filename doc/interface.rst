@@ -49,28 +49,28 @@ Registers are 32 bits wide at byte addresses on the ring. Bits not listed read
 0 and ignore writes. A read of an unmapped address returns 0, and a write to
 it is ignored. Both are acknowledged with DONE.
 
-=======  ============  ====  =========  ==============================================
-Address  Name          Type  Reset      Fields
-=======  ============  ====  =========  ==============================================
-0x00     ``ID``        RO    see text   ``0x4E44_0000`` plus T
-0x04     ``CTRL``      RW    0          [0] ``CORRECT_EN``, [1] ``ADAPT_EN``
-0x08     ``INTERVAL``  RW    0x400      [11:0] least cycles between segment starts
-0x0C     ``FB_DELAY``  RW    0          [7:0] loopback window delay f in cycles
-0x10     ``OFFSET``    RW    0          [10:0] sample offset of feedback sample 0
-0x14     ``DECIM``     RW    9          [7:0] decimation factor D, odd, 9 to 255
-0x18     ``STEP``      RW    16         [5:0] update shift, 0 to 39
-0x1C     ``COEF_INDEX`` RW   0          [5:0] set addressed by ``COEF_CMD``
-0x20     ``COEF_CMD``  RW    0          write [1:0]: 1 read, 2 write, 3 reload;
-                                        read [0] BUSY, [1] DONE, [2] REFUSED
-0x24     ``STATUS``    RO    0          [0] ``CORE_READY``, [1] ``LOADED``,
-                                        [2] ``CFG_PENDING``, [13:8] ``ACTIVE_SET``,
-                                        [23:16] ``UPDATES``, [31:24] ``VOIDS``
-0x28     ``VOID_CAUSE`` RO   0          Cause of the last void segment: [0] ``TX_GAP``,
-                                        [1] ``COUNT``, [2] ``SET_CHANGE``
-0x40     ``COEF_WORD0`` RW   0          Set word bits 31 to 0
-...      ...           ...   ...        ...
-0x5C     ``COEF_WORD7`` RW   0          Set word bits 255 to 224
-=======  ============  ====  =========  ==============================================
+=======  ==============  ====  =========  ==============================================
+Address  Name            Type  Reset      Fields
+=======  ==============  ====  =========  ==============================================
+0x00     ``ID``          RO    see text   ``0x4E44_0000`` plus T
+0x04     ``CTRL``        RW    0          [0] ``CORRECT_EN``, [1] ``ADAPT_EN``
+0x08     ``INTERVAL``    RW    0x400      [11:0] least cycles between segment starts
+0x0C     ``FB_DELAY``    RW    0          [7:0] loopback window delay f in cycles
+0x10     ``OFFSET``      RW    0          [10:0] sample offset of feedback sample 0
+0x14     ``DECIM``       RW    9          [7:0] decimation factor D, odd, 9 to 255
+0x18     ``STEP``        RW    16         [5:0] update shift, 0 to 39
+0x1C     ``COEF_INDEX``  RW    0          [5:0] set addressed by ``COEF_CMD``
+0x20     ``COEF_CMD``    RW    0          write [1:0]: 1 read, 2 write, 3 reload;
+                                          read [0] BUSY, [1] DONE, [2] REFUSED
+0x24     ``STATUS``      RO    0          [0] ``CORE_READY``, [1] ``LOADED``,
+                                          [2] ``CFG_PENDING``, [13:8] ``ACTIVE_SET``,
+                                          [23:16] ``UPDATES``, [31:24] ``VOIDS``
+0x28     ``VOID_CAUSE``  RO    0          Cause of the last void segment: [0] ``TX_GAP``,
+                                          [1] ``COUNT``, [2] ``SET_CHANGE``
+0x40     ``COEF_WORD0``  RW    0          Set word bits 31 to 0
+...      ...             ...   ...        ...
+0x5C     ``COEF_WORD7``  RW    0          Set word bits 255 to 224
+=======  ==============  ====  =========  ==============================================
 
 ``CTRL`` to ``STEP`` are the configuration, sent to the core as one bundle.
 ``STATUS`` other than ``CORE_READY`` and ``CFG_PENDING``, and ``VOID_CAUSE``,
@@ -88,16 +88,16 @@ reads 1 while the core is in reset.
 Sequencing
 ----------
 
-========  ===================================================================
-Output    Behaviour
-========  ===================================================================
+==================  ===================================================================
+Output              Behaviour
+==================  ===================================================================
 ``seq_fb_sync``     High for one cycle, in cycle s of each segment start.
 ``seq_swap``        High for one cycle, in the first cycle whose samples use a
                     newly activated set, after a segment start or a set-change
                     sequence.
 ``seq_active_set``  Index of the active set, changing in the cycle when
                     ``seq_swap`` is high after a set change.
-========  ===================================================================
+==================  ===================================================================
 
 The feedback path must deliver its sample k in cycle s + f + floor(D*k/8),
 with k counted from the restart on ``seq_fb_sync``.
@@ -108,52 +108,52 @@ Requests that meet
 The coefficient RAM has one port, shared by ring commands and the set-change
 sequence. The LMS update writes only the shadow flops. The outcomes are fixed:
 
-======================================  ====================================================
-Case                                    Outcome
-======================================  ====================================================
-Ring command arrives while a set-change The command waits in the core until the sequence
-sequence runs                           ends, then executes. A read of the new active index
-                                        returns the stored set, not the active flops.
-Set change starts while a ring command  The sequence waits for the command to finish (at most
-holds the RAM                           3 cycles), then runs. The command's outcome is as if it
-                                        came first.
-Set change and ring command reach the   The sequence goes first. Seen from the ring the order
-core in the same cycle                  is free, because the synchronizers move the command's
-                                        arrival by a cycle: a write to the new index lands
-                                        either after the load (the old values are active and
-                                        the index is marked written) or before it (the new
-                                        values are active).
-Ring writes the active index            The RAM is written; the active set is unchanged. The
-                                        next set-change sequence skips its write-back, so a
-                                        reload of that index loads the new values.
-Ring writes another index during a      The write lands after the sequence. If it targets the
-write-back                              index just written back, the ring's values win.
-Set change while a segment captures,    Every segment that has not updated is void
-aligns or updates                       (``VOID_CAUSE.SET_CHANGE``). Its update never reaches
-                                        the shadow or the new set.
-LMS update ready while the shadow is    The update waits until the shadow is swapped at the
-still ready                             next segment start, or cleared by a set change.
-Configuration written mid-segment       Segments in flight keep the ``OFFSET``, ``DECIM``,
-                                        ``FB_DELAY``, ``STEP``, index and gain that they
-                                        latched at their start. ``CTRL`` and ``INTERVAL``
-                                        act from the cycle the core takes them: clearing
-                                        ``ADAPT_EN`` stops new segments only.
-Ring command while the core is in       Refused: REFUSED in the frame and in ``COEF_CMD``.
-reset                                   Configuration writes are kept and sent later.
-Ring frame during a ring reset          Ignored, and nothing is forwarded.
-Core reset during a coef handshake      The ring side sees the core not ready, abandons the
-                                        command (``COEF_CMD`` REFUSED) and drops its request.
-                                        A write may or may not have reached the RAM; the
-                                        RAM is never written at another address.
-Ring reset during a coef handshake      The core finishes or drops the access, and returns
-                                        to idle when the request falls. ``COEF_CMD`` reads
-                                        0 after the reset.
-Access in the first cycle after reset   The logic leaves reset on the second edge after the
-                                        pin rises. A ring frame whose first byte is sampled
-                                        by the third ``ring_clk`` edge after ``ring_rst_n``
-                                        rises is executed; earlier bytes are ignored. A
-                                        coefficient command is refused until
-                                        ``STATUS.CORE_READY`` is 1. Samples sampled by the
-                                        third ``clk`` edge after ``rst_n`` rises are filtered
-                                        normally, with a zero set.
-======================================  ====================================================
+========================================  ====================================================
+Case                                      Outcome
+========================================  ====================================================
+Ring command arrives while a set-change   The command waits in the core until the sequence
+sequence runs                             ends, then executes. A read of the new active index
+                                          returns the stored set, not the active flops.
+Set change starts while a ring command    The sequence waits for the command to finish (at most
+holds the RAM                             3 cycles), then runs. The command's outcome is as if it
+                                          came first.
+Set change and ring command reach the     The sequence goes first. Seen from the ring the order
+core in the same cycle                    is free, because the synchronizers move the command's
+                                          arrival by a cycle: a write to the new index lands
+                                          either after the load (the old values are active and
+                                          the index is marked written) or before it (the new
+                                          values are active).
+Ring writes the active index              The RAM is written; the active set is unchanged. The
+                                          next set-change sequence skips its write-back, so a
+                                          reload of that index loads the new values.
+Ring writes another index during a        The write lands after the sequence. If it targets the
+write-back                                index just written back, the ring's values win.
+Set change while a segment captures,      Every segment that has not updated is void
+aligns or updates                         (``VOID_CAUSE.SET_CHANGE``). Its update never reaches
+                                          the shadow or the new set.
+LMS update ready while the shadow is      The update waits until the shadow is swapped at the
+still ready                               next segment start, or cleared by a set change.
+Configuration written mid-segment         Segments in flight keep the ``OFFSET``, ``DECIM``,
+                                          ``FB_DELAY``, ``STEP``, index and gain that they
+                                          latched at their start. ``CTRL`` and ``INTERVAL``
+                                          act from the cycle the core takes them: clearing
+                                          ``ADAPT_EN`` stops new segments only.
+Ring command while the core is in         Refused: REFUSED in the frame and in ``COEF_CMD``.
+reset                                     Configuration writes are kept and sent later.
+Ring frame during a ring reset            Ignored, and nothing is forwarded.
+Core reset during a coef handshake        The ring side sees the core not ready, abandons the
+                                          command (``COEF_CMD`` REFUSED) and drops its request.
+                                          A write may or may not have reached the RAM; the
+                                          RAM is never written at another address.
+Ring reset during a coef handshake        The core finishes or drops the access, and returns
+                                          to idle when the request falls. ``COEF_CMD`` reads
+                                          0 after the reset.
+Access in the first cycle after reset     The logic leaves reset on the second edge after the
+                                          pin rises. A ring frame whose first byte is sampled
+                                          by the third ``ring_clk`` edge after ``ring_rst_n``
+                                          rises is executed; earlier bytes are ignored. A
+                                          coefficient command is refused until
+                                          ``STATUS.CORE_READY`` is 1. Samples sampled by the
+                                          third ``clk`` edge after ``rst_n`` rises are filtered
+                                          normally, with a zero set.
+========================================  ====================================================

@@ -21,9 +21,9 @@ Worst paths, all dominated by logic:
 =====================================================  =======  ======  =====
 Path                                                   Logic    Wire    Gates
 =====================================================  =======  ======  =====
-``g_lane[7].coef_q`` to ``prod_q`` (multiplier)       640 ps   128 ps  24
-``g_lane[2].sum_q`` to ``fin_q`` (final add)          717 ps   41 ps   26
-``u_lms.c_taps_q`` to ``d_product_q``                 702 ps           
+``g_lane[7].coef_q`` to ``prod_q`` (multiplier)        640 ps   128 ps  24
+``g_lane[2].sum_q`` to ``fin_q`` (final add)           717 ps   41 ps   26
+``u_lms.c_taps_q`` to ``d_product_q``                  702 ps
 =====================================================  =======  ======  =====
 
 The SLVT share of 27.7% at placement is close to the 28% limit. It falls to
