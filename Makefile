@@ -256,7 +256,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 BENCH_RUNS := workload core_reset ring_reset both_resets
 FILTER_TAPS := 2 3 4
 
-.PHONY: bench bench-four-state filter-compare filter-compare-bad bench-random ci
+.PHONY: bench bench-four-state sram-enable-bad filter-compare filter-compare-bad bench-random ci
 
 bench:
 	@mkdir -p $(VERIFY)
@@ -289,16 +289,31 @@ bench-random: $(VERIFY)/bench.f
 # Every run of the bench in the simulator's four-state mode, as the sign-off runs them in two states.
 FOUR_STATE_RUNS := workload min_interval set_change set_change_adapt voids core_reset ring_reset both_resets config random:2 random:3
 
-bench-four-state: $(VERIFY)/bench.f
+bench-four-state: $(VERIFY)/bench_sram.f
 	@for entry in $(FOUR_STATE_RUNS); do run=$${entry%%:*}; seed=1; case $$entry in *:*) seed=$${entry#*:};; esac; \
-	  $(call simulate,$<,nukus_dpc_tb,,+test=$$run +seed=$$seed,$(VERIFY)/four_state_$$run.$$seed.log); \
+	  $(call simulate,$<,nukus_dpc_tb,,+test=$$run +seed=$$seed +sram_rule,$(VERIFY)/four_state_$$run.$$seed.log); \
 	  tail -1 $(VERIFY)/four_state_$$run.$$seed.log | grep -q '^BENCH PASS' || { echo "$$run seed $$seed failed in four states"; tail -3 $(VERIFY)/four_state_$$run.$$seed.log; exit 1; }; \
 	  echo "$$run seed $$seed in four states: BENCH PASS"; \
 	done
 
+# The SRAM enable rule needs the watch, which the bench of design.json may not hold, so the four-state runs
+# take a list of their own. The broken copy holds the chip enable of u_tx_ram0 high, and the rule must fail.
+$(VERIFY)/bench_sram.f: $(VERIFY)/bench.f tb/dpc_sram_watch.sv
+	{ cat $<; echo tb/dpc_sram_watch.sv; } > $@
+
+sram-enable-bad: $(VERIFY)/bench_sram.f
+	@mkdir -p $(VERIFY)/bad
+	sed "s/\.ce    (tx_ce\[0\]),/.ce    (1'b1),/" rtl/nukus_dpc.sv > $(VERIFY)/bad/nukus_dpc.sv
+	@cmp -s rtl/nukus_dpc.sv $(VERIFY)/bad/nukus_dpc.sv && { echo "the enable of u_tx_ram0 was not found"; exit 1; } || true
+	sed 's|^rtl/nukus_dpc.sv|$(VERIFY)/bad/nukus_dpc.sv|' $< > $(VERIFY)/bad/bench_sram.f
+	@$(call simulate,$(VERIFY)/bad/bench_sram.f,nukus_dpc_tb,,+test=workload +sram_rule,$(VERIFY)/bad/sram.log) || true
+	@if tail -1 $(VERIFY)/bad/sram.log | grep -q '^BENCH PASS'; then echo "the bench passed u_tx_ram0 enabled in every cycle"; exit 1; fi
+	@grep -q '^MISMATCH sram' $(VERIFY)/bad/sram.log || { echo "the bench failed for another cause"; tail -3 $(VERIFY)/bad/sram.log; exit 1; }
+	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/sram.log
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them.
-CI_STEPS := bench bench-four-state filter-compare filter-compare-bad bench-random xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken early
+CI_STEPS := bench bench-four-state sram-enable-bad filter-compare filter-compare-bad bench-random xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken early
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

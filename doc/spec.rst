@@ -278,6 +278,59 @@ segments therefore settle at an interval of at least f+258 and at most
 max(f+258, 2*N(D) + 4T + 10) cycles, which is max(f+258, 486) for D = 9 and
 T = 4.
 
+SRAM enables
+~~~~~~~~~~~~
+
+An SRAM draws its access current in every cycle in which its chip enable is
+high, whether or not anything uses the word that it reads. We therefore raise
+an enable only for a write, or for a read whose word is used. A RAM enabled in
+cycle c makes its access on edge c, and the word that it reads stays on its
+output until its next access. The table lists every access of the five RAMs.
+Each chip enable is low in every cycle that the table does not name, and each
+write enable is high exactly in the write rows. Here s is the cycle in which a
+segment on bank b starts, c a cycle of its loopback window, a the cycle in
+which a newly loaded set becomes active, and t the cycle in which the core
+takes a ring read or write command.
+
+================  ==========  ==============================  ========================
+Instance          Access      Enabled in                      Read word used
+================  ==========  ==============================  ========================
+``u_tx_ram[b]``   Capture     Cycles s+1 to s+256, word w in  Not read
+                  write       cycle s+1+w
+``u_tx_ram[b]``   Alignment   Two consecutive cycles for      Word w-1 by the held
+                  read        each sample with n <= 2047:     lanes and word w by
+                              word w-1 (255 for w = 0), then  stage A, each on the
+                              word w                          edge after its read
+``u_fb_ram[b]``   Window      Cycle c+2 for each window       Not read
+                  write       cycle c with ``fb_valid``
+                              high, at address k while k is
+                              below 256
+``u_fb_ram[b]``   Alignment   With word w of sample k, at     fb(k) by the LMS engine,
+                  read        address k                       two edges after its read
+``u_coef_ram``    Write-back  Cycle a-3, at the old index     Not read
+``u_coef_ram``    Set read    Cycle a-2, at the new index     The active set and gain,
+                                                              on edge a-1
+``u_coef_ram``    Ring write  Cycle t+1, at ``COEF_INDEX``    Not read
+``u_coef_ram``    Ring read   Cycle t+1, at ``COEF_INDEX``    The core's word register
+                                                              on edge t+2, and then
+                                                              the ring
+================  ==========  ==============================  ========================
+
+Alignment reads the two transmit words of a sample and its feedback word in
+two consecutive cycles, and the next sample follows at once, so the RAMs of
+the bank being aligned are enabled in every cycle of the pass. A few of these
+reads are not used, and the frozen RTL keeps them:
+
+* Word w-1 is loaded into the held lanes for every sample, but the held lanes
+  reach taps only for samples with n mod 8 below T-1. With T = 4, five of
+  every sixteen transmit reads of a pass are therefore not used.
+* A sample with n < T-1 is read like the others and then skipped. Only the
+  first sample of a segment can be one, when ``OFFSET`` is below T-1.
+* A set change stops alignment at once, and the words of the reads still in
+  flight are dropped, as are those of a pass whose segment the change voids.
+* A ring read whose request a ring reset withdraws still reads the RAM, and
+  its word is dropped.
+
 Resets
 ------
 
@@ -336,15 +389,15 @@ Crossings between clocks
 between them, each with data held stable while its request is high, and each
 idle at zero on both sides:
 
-==========  =========  =========================================================
-Handshake   Started by Carries
-==========  =========  =========================================================
-config      ring       The whole configuration (``CTRL`` to ``STEP``), to the
-                       core
-coef        ring       A coefficient command, index and 256-bit word to the core,
-                       and the 256-bit word read back
-status      ring       ``STATUS`` fields from the core, requested continuously
-==========  =========  =========================================================
+==========  ===========  =========================================================
+Handshake   Started by   Carries
+==========  ===========  =========================================================
+config      ring         The whole configuration (``CTRL`` to ``STEP``), to the
+                         core
+coef        ring         A coefficient command, index and 256-bit word to the core,
+                         and the 256-bit word read back
+status      ring         ``STATUS`` fields from the core, requested continuously
+==========  ===========  =========================================================
 
 The core side also holds what it returns, the status fields and the word
 read from ``u_coef_ram``, in its own registers from the cycle it raises the

@@ -236,3 +236,23 @@ reason = "word read from the coefficient RAM, held by the core until the request
 scheme = "qualified"
 from = ["u_ring.status_hold_q"]
 reason = "status held by the core while status_ack_q is high, taken by the ring's copy gate on the synchronized acknowledge"
+
+# SRAM ENABLE RULE
+# The bench of design.json may not reach inside the design, so this build of it adds a watch bound into
+# each SRAM model, and every run then checks the chip enables against the specification's rule.
+[[extra_bench]]
+top = "nukus_dpc_tb"
+files = ["tb/dpc_model_pkg.sv", "tb/nukus_dpc_tb.sv", "tb/dpc_sram_watch.sv"]
+plusargs = [
+  "+test=workload +sram_rule",
+  "+test=min_interval +sram_rule",
+  "+test=set_change +sram_rule",
+  "+test=set_change_adapt +sram_rule",
+  "+test=voids +sram_rule",
+  "+test=core_reset +sram_rule",
+  "+test=ring_reset +sram_rule",
+  "+test=both_resets +sram_rule",
+  "+test=config +sram_rule",
+  "+test=random +seed=2 +sram_rule",
+  "+test=random +seed=3 +sram_rule",
+]

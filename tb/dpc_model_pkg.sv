@@ -459,4 +459,36 @@ package dpc_model_pkg;
     endfunction
   endclass
 
+  // SRAM PINS
+  // A watch bound into each SRAM model leaves the pins of the ending cycle here on every rising edge,
+  // so the bench sees the enables without reaching into the design.
+  localparam int SRAMS = 5;
+  localparam int SRAM_TX0 = 0;
+  localparam int SRAM_FB0 = 2;
+  localparam int SRAM_COEF = 4;
+
+  logic       sram_ce [SRAMS];
+  logic       sram_we [SRAMS];
+  logic [7:0] sram_addr [SRAMS];
+  int         sram_edges [SRAMS];
+
+  function automatic string sram_name(int ram);
+    case (ram)
+      0:       return "u_tx_ram0";
+      1:       return "u_tx_ram1";
+      2:       return "u_fb_ram0";
+      3:       return "u_fb_ram1";
+      default: return "u_coef_ram";
+    endcase
+  endfunction
+
+  function automatic bit has_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
 endpackage

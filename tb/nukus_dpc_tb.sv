@@ -19,6 +19,9 @@ module nukus_dpc_tb;
   localparam int POLLS = 60;
   localparam longint NEVER = 64'sd1 <<< 60;
   localparam real WATCHDOG_NS = 400000.0;
+  localparam int COEF_JUDGE_DELAY = 5;         // a set change is known at its swap, 3 cycles after its write-back
+  localparam int COMMAND_BOUND = 640;          // core cycles from a command frame to its coefficient RAM access
+  localparam int PASS_SLACK = 8;
 
   // CHECK KINDS
   localparam int CHECK_DAC = 0;
@@ -28,7 +31,8 @@ module nukus_dpc_tb;
   localparam int CHECK_COEF = 4;
   localparam int CHECK_RESET = 5;
   localparam int CHECK_BENCH = 6;
-  localparam int CHECK_KINDS = 7;
+  localparam int CHECK_SRAM = 7;
+  localparam int CHECK_KINDS = 8;
 
   // TRANSMIT DATA STYLES
   localparam int DATA_SIGNAL = 0;
@@ -51,6 +55,19 @@ module nukus_dpc_tb;
   // Gain of each sub-DAC in units of 1/1024, and its offset in LSB.
   localparam int DAC_GAIN [4] = '{1034, 1016, 1028, 1021};
   localparam int DAC_OFFSET [4] = '{12, -7, 3, -15};
+
+  typedef struct {
+    int     ram;
+    longint cycle;
+    bit     write;
+    int     addr;
+  } sram_access_t;
+
+  typedef struct {
+    longint opened;
+    longint deadline;
+    bit     write;
+  } ring_command_t;
 
   typedef struct {
     int ctrl;
@@ -213,6 +230,27 @@ module nukus_dpc_tb;
   longint coef_busy_lo;
   longint coef_busy_hi;
 
+  // SRAM enable rule
+  bit            sram_required;               // +sram_rule: every SRAM must have its watch
+  bit            sram_judging;                // the core has been reset, so the enables are defined
+  int            sram_reset_edges;
+  bit            sram_missing_reported;
+  int            sram_edges_seen [SRAMS];
+  longint        sram_enabled_cycles;
+  longint        capture_first [2];
+  longint        capture_last [2];
+  sram_access_t  fb_writes [$];                // feedback RAM writes that the window allows, oldest first
+  bit            pass_armed [2];               // a closed segment of the bank may be aligned
+  bit            pass_running [2];
+  longint        pass_start_by [2];
+  int            pass_offset [2];
+  int            pass_decim [2];
+  int            pass_step [2];                // reads of the running pass so far
+  longint        change_start_by;
+  sram_access_t  coef_seen [$];                // coefficient RAM accesses waiting for judgement
+  sram_access_t  coef_claims [$];              // write-back and read of each set change
+  ring_command_t ring_commands [$];
+
   // counts for the run summary
   int count_samples;
   int count_loads;
@@ -260,6 +298,7 @@ module nukus_dpc_tb;
       CHECK_REGISTER: return "register";
       CHECK_COEF:     return "coefficient";
       CHECK_RESET:    return "reset";
+      CHECK_SRAM:     return "sram";
       default:        return "bench";
     endcase
   endfunction
@@ -283,6 +322,7 @@ module nukus_dpc_tb;
   task automatic finish_run();
     int total;
     string counts;
+    sram_summary();
     total = 0;
     counts = "";
     for (int kind = 0; kind < CHECK_KINDS; kind++) begin
@@ -412,6 +452,7 @@ module nukus_dpc_tb;
 
   function automatic void core_step();
     cycle = cycle + 1;
+    sram_step();
     if (cfg_changing && cycle > cfg_hi) begin
       cfg_old = cfg_new;
       cfg_changing = 0;
@@ -451,6 +492,7 @@ module nukus_dpc_tb;
     history = '0;
     if (!core_in_reset) begin
       note("core reset");
+      sram_cut_sequence();
       core_in_reset = 1'b1;
       active.clear();
       loaded = 1'b0;
@@ -476,6 +518,7 @@ module nukus_dpc_tb;
       cfg_changing = 1'b0;
       due_count = 0;
     end
+    sram_reset_effects();
   endfunction
 
   function automatic void release_effects();
@@ -602,6 +645,12 @@ module nukus_dpc_tb;
     if (engine_free_by > t_hi + 16) begin
       engine_free_by = t_hi + 16;
     end
+    change_start_by = t_hi + PASS_SLACK;
+    for (int b = 0; b < 2; b++) begin
+      if (pass_start_by[b] > change_start_by) begin
+        pass_start_by[b] = change_start_by;
+      end
+    end
     for (int b = 0; b < 2; b++) begin
       if (bank_free_lower[b] > t_lo) begin
         bank_free_lower[b] = t_lo;
@@ -641,7 +690,9 @@ module nukus_dpc_tb;
     note($sformatf("set %0d active, window %0d to %0d", load_index, load_lo, load_hi));
     if (loaded && load_index != active.index && !active_written) begin
       ram.write(active.index, active.store(taps, ram.word[active.index]));
+      claim_coef(cycle - 3, 1'b1, active.index);
     end
+    claim_coef(cycle - 2, 1'b0, load_index);
     if (!ram.known[load_index] || ram.either[load_index]) begin
       fail(CHECK_BENCH, $sformatf("set %0d loaded before the bench knows its contents", load_index));
     end
@@ -763,6 +814,8 @@ module nukus_dpc_tb;
       void_kind = VOID_SET_CHANGE;
     end
     segments.push_back(segment);
+    capture_first[next_bank] = cycle + 1;
+    capture_last[next_bank] = cycle + SEGMENT_WORDS;
     started = started + 1;
     starts_seen = starts_seen + 1;
     have_last_start = 1'b1;
@@ -788,6 +841,13 @@ module nukus_dpc_tb;
     longint done_by;
     cause = segment.void_cause();
     note($sformatf("segment %0d window closed, count %0d, cause %0d", segment.number, segment.count, cause));
+
+    // A set change that the core has not yet taken may let it align the segment until then.
+    if (cause == 0) begin
+      arm_pass(segment, NEVER);
+    end else if (cause == CAUSE_SET_CHANGE && change_start_by >= cycle) begin
+      arm_pass(segment, change_start_by);
+    end
     if (cause != 0) begin
       count_voids = count_voids + 1;
       if (!segment.set_change) begin
@@ -940,6 +1000,7 @@ module nukus_dpc_tb;
     // capture and loopback windows
     foreach (segments[i]) begin
       segments[i].capture(cycle, tx_valid, tx_data);
+      claim_fb_write(segments[i]);
       segments[i].feedback(cycle, fb_valid, fb_data);
     end
     for (int i = 0; i < segments.size(); ) begin
@@ -983,6 +1044,243 @@ module nukus_dpc_tb;
       fail(CHECK_SEQUENCE, "no segment start although every start condition holds");
       due_reported = 1'b1;
     end
+  endfunction
+
+  // SRAM ENABLE RULE
+  // An SRAM may be enabled only for a write or for a read whose word is used. The watches leave the pins
+  // of a cycle on its closing edge, and they are judged at the next falling edge.
+  function automatic void sram_step();
+    longint judged;
+    bit reported;
+    bit all_reported;
+    judged = cycle - 1;
+    all_reported = 1'b1;
+    for (int ram = 0; ram < SRAMS; ram++) begin
+      reported = sram_edges[ram] != sram_edges_seen[ram];
+      sram_edges_seen[ram] = sram_edges[ram];
+      if (!reported) begin
+        all_reported = 1'b0;
+        if (sram_judging && sram_required && !sram_missing_reported) begin
+          fail(CHECK_SRAM, $sformatf("no watch reports the pins of %s", sram_name(ram)));
+          sram_missing_reported = 1'b1;
+        end
+      end
+    end
+    if (!sram_judging || !all_reported) begin
+      return;
+    end
+    for (int ram = 0; ram < SRAMS; ram++) begin
+      if ($isunknown(sram_ce[ram])) begin
+        fail(CHECK_SRAM, $sformatf("%s chip enable unknown in cycle %0d", sram_name(ram), judged));
+      end else if (sram_ce[ram]) begin
+        sram_enabled_cycles = sram_enabled_cycles + 1;
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      judge_bank(bank, judged);
+    end
+    judge_coef(judged);
+  endfunction
+
+  function automatic void arm_pass(dpc_segment segment, longint start_by);
+    pass_armed[segment.bank] = 1'b1;
+    pass_running[segment.bank] = 1'b0;
+    pass_start_by[segment.bank] = start_by;
+    pass_offset[segment.bank] = segment.offset;
+    pass_decim[segment.bank] = segment.decim;
+    pass_step[segment.bank] = 0;
+  endfunction
+
+  function automatic void end_pass(int bank);
+    pass_armed[bank] = 1'b0;
+    pass_running[bank] = 1'b0;
+  endfunction
+
+  // window writes, two cycles after the sample
+  function automatic void claim_fb_write(dpc_segment segment);
+    sram_access_t access;
+    if (segment.window_open(cycle) && fb_valid && segment.count < FB_WORDS) begin
+      access.ram = SRAM_FB0 + segment.bank;
+      access.cycle = cycle + 2;
+      access.write = 1'b1;
+      access.addr = segment.count;
+      fb_writes.push_back(access);
+    end
+  endfunction
+
+  function automatic void claim_coef(longint access_cycle, bit write, int addr);
+    sram_access_t access;
+    access.ram = SRAM_COEF;
+    access.cycle = access_cycle;
+    access.write = write;
+    access.addr = addr;
+    coef_claims.push_back(access);
+  endfunction
+
+  // capture writes, then alignment reads: words w-1 and w of each sample, feedback word k with word w
+  function automatic void judge_bank(int bank, longint judged);
+    int tx;
+    int fb;
+    bit tx_write;
+    bit tx_read;
+    bit fb_allowed;
+    int sample;
+    int n;
+    int expected;
+    tx = SRAM_TX0 + bank;
+    fb = SRAM_FB0 + bank;
+    tx_write = sram_ce[tx] === 1'b1 && sram_we[tx] !== 1'b0;
+    tx_read = sram_ce[tx] === 1'b1 && sram_we[tx] === 1'b0;
+
+    if (tx_write && (judged < capture_first[bank] || judged > capture_last[bank] ||
+                     sram_addr[tx] !== 8'(judged - capture_first[bank]))) begin
+      fail(CHECK_SRAM, $sformatf("%s written in cycle %0d at address %0d outside the capture of a segment on its bank",
+                                 sram_name(tx), judged, sram_addr[tx]));
+    end
+
+    if (pass_running[bank] && !tx_read) begin
+      note($sformatf("alignment of bank %0d ends after %0d reads", bank, pass_step[bank]));
+      end_pass(bank);
+    end
+    if (tx_read && !pass_running[bank]) begin
+      if (pass_armed[bank] && judged <= pass_start_by[bank]) begin
+        note($sformatf("alignment of bank %0d starts", bank));
+        pass_running[bank] = 1'b1;
+        pass_step[bank] = 0;
+      end else begin
+        fail(CHECK_SRAM, $sformatf("%s read in cycle %0d at address %0d with no closed segment of its bank to align",
+                                   sram_name(tx), judged, sram_addr[tx]));
+      end
+    end
+
+    fb_allowed = 1'b0;
+    sample = pass_step[bank] / 2;
+    if (tx_read && pass_running[bank]) begin
+      n = pass_offset[bank] + pass_decim[bank] * sample;
+      expected = (pass_step[bank] % 2 == 0) ? (n >>> 3) - 1 : n >>> 3;
+      if (n > SEGMENT_SAMPLES - 1) begin
+        fail(CHECK_SRAM, $sformatf("%s read in cycle %0d after the last sample of its segment", sram_name(tx), judged));
+        end_pass(bank);
+      end else if (sram_addr[tx] !== 8'(expected)) begin
+        fail(CHECK_SRAM, $sformatf("%s read in cycle %0d at address %0d, where alignment reads %0d",
+                                   sram_name(tx), judged, sram_addr[tx], 8'(expected)));
+        end_pass(bank);
+      end else begin
+        fb_allowed = pass_step[bank] % 2 == 1;
+        pass_step[bank] = pass_step[bank] + 1;
+        if (fb_allowed && n + pass_decim[bank] > SEGMENT_SAMPLES - 1) begin
+          note($sformatf("alignment of bank %0d complete after %0d reads", bank, pass_step[bank]));
+          end_pass(bank);
+        end
+      end
+    end
+
+    while (fb_writes.size() > 0 && fb_writes[0].cycle < judged) begin
+      void'(fb_writes.pop_front());
+    end
+    if (sram_ce[fb] === 1'b1 && sram_we[fb] !== 1'b0) begin
+      if (fb_writes.size() > 0 && fb_writes[0].cycle == judged && fb_writes[0].ram == fb &&
+          sram_addr[fb] === 8'(fb_writes[0].addr)) begin
+        void'(fb_writes.pop_front());
+      end else begin
+        fail(CHECK_SRAM, $sformatf("%s written in cycle %0d at address %0d with no feedback sample for it",
+                                   sram_name(fb), judged, sram_addr[fb]));
+      end
+    end else if (sram_ce[fb] === 1'b1 && (!fb_allowed || sram_addr[fb] !== 8'(sample))) begin
+      fail(CHECK_SRAM, $sformatf("%s read in cycle %0d at address %0d outside the feedback reads of alignment",
+                                 sram_name(fb), judged, sram_addr[fb]));
+    end
+  endfunction
+
+  // The set change is known only at its swap, so coefficient RAM accesses wait a few cycles for it.
+  function automatic void judge_coef(longint judged);
+    sram_access_t access;
+    if (sram_ce[SRAM_COEF] === 1'b1) begin
+      access.ram = SRAM_COEF;
+      access.cycle = judged;
+      access.write = sram_we[SRAM_COEF] !== 1'b0;
+      access.addr = int'(sram_addr[SRAM_COEF]);
+      coef_seen.push_back(access);
+    end
+    while (coef_seen.size() > 0 && coef_seen[0].cycle <= cycle - COEF_JUDGE_DELAY) begin
+      judge_coef_access(coef_seen.pop_front());
+    end
+    while (coef_claims.size() > 0 && coef_claims[0].cycle < cycle - 2 * COEF_JUDGE_DELAY) begin
+      void'(coef_claims.pop_front());
+    end
+    while (ring_commands.size() > 0 && ring_commands[0].deadline < cycle - 2 * COEF_JUDGE_DELAY) begin
+      void'(ring_commands.pop_front());
+    end
+  endfunction
+
+  function automatic void judge_coef_access(sram_access_t access);
+    foreach (coef_claims[i]) begin
+      if (coef_claims[i].cycle == access.cycle && coef_claims[i].write == access.write &&
+          coef_claims[i].addr == access.addr) begin
+        coef_claims.delete(i);
+        return;
+      end
+    end
+    foreach (ring_commands[i]) begin
+      if (ring_commands[i].write == access.write && ring_commands[i].opened <= access.cycle &&
+          ring_commands[i].deadline >= access.cycle) begin
+        ring_commands.delete(i);
+        return;
+      end
+    end
+    fail(CHECK_SRAM, $sformatf("%s enabled in cycle %0d for a %s of address %0d with no set change or ring command for it",
+                               sram_name(SRAM_COEF), access.cycle, access.write ? "write" : "read", access.addr));
+  endfunction
+
+  function automatic void flush_coef_accesses();
+    while (coef_seen.size() > 0) begin
+      judge_coef_access(coef_seen.pop_front());
+    end
+  endfunction
+
+  // A reset that cuts a set change short leaves its write-back or read with no swap to claim it.
+  function automatic void sram_cut_sequence();
+    if (!load_expected) begin
+      return;
+    end
+    for (int i = 0; i < coef_seen.size(); ) begin
+      if (coef_seen[i].cycle >= cycle - SET_CHANGE_CYCLES) begin
+        note($sformatf("coefficient RAM access of cycle %0d taken as part of a set change cut by reset", coef_seen[i].cycle));
+        coef_seen.delete(i);
+      end else begin
+        i = i + 1;
+      end
+    end
+  endfunction
+
+  // The first reset reaches the flops on the third edge, and a simulator may also count the clock's fall
+  // at time zero as a step, so enables are judged from the fourth reset step on.
+  function automatic void sram_reset_effects();
+    sram_reset_edges = sram_reset_edges + 1;
+    if (sram_reset_edges >= 4) begin
+      sram_judging = 1'b1;
+    end
+    fb_writes.delete();
+    for (int b = 0; b < 2; b++) begin
+      capture_last[b] = -1;
+      if (!pass_running[b]) begin
+        pass_armed[b] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void sram_summary();
+    if (sram_required && !sram_judging) begin
+      fail(CHECK_SRAM, "the core was never reset, so no enable was judged");
+    end
+    if (!sram_judging || (!sram_required && sram_enabled_cycles == 0)) begin
+      $display("run %s seed %0d: SRAM enable rule not checked, because no SRAM watch is bound in this build",
+               test_name, seed);
+      return;
+    end
+    flush_coef_accesses();
+    $display("run %s seed %0d: SRAM enable rule checked on %0d enabled cycles of %0d SRAMs",
+             test_name, seed, sram_enabled_cycles, SRAMS);
   endfunction
 
   // RING DOMAIN
@@ -1245,6 +1543,13 @@ module nukus_dpc_tb;
 
   // RING ACCESS
   task automatic ring_push(logic [47:0] frame, int length);
+    ring_command_t command;
+    if (length == 6 && frame[7:0] == 8'h80 && frame[15:8] == REG_COEF_CMD && (frame[47:16] == 32'd1 || frame[47:16] == 32'd2)) begin
+      command.opened = cycle;
+      command.deadline = cycle + COMMAND_BOUND;
+      command.write = frame[47:16] == 32'd2;
+      ring_commands.push_back(command);
+    end
     for (int i = 0; i < length; i++) begin
       queue_data.push_back(frame[8*i +: 8]);
       queue_valid.push_back(1'b1);
@@ -2445,6 +2750,26 @@ module nukus_dpc_tb;
     cfg_hi = 0;
     coef_busy_lo = -1;
     coef_busy_hi = -1;
+    sram_required = $test$plusargs("sram_rule");
+    sram_judging = 1'b0;
+    sram_reset_edges = 0;
+    sram_missing_reported = 1'b0;
+    sram_enabled_cycles = 0;
+    for (int i = 0; i < SRAMS; i++) begin
+      sram_edges[i] = 0;
+      sram_edges_seen[i] = 0;
+    end
+    for (int b = 0; b < 2; b++) begin
+      capture_first[b] = 0;
+      capture_last[b] = -1;
+      pass_armed[b] = 1'b0;
+      pass_running[b] = 1'b0;
+      pass_start_by[b] = -1;
+      pass_offset[b] = 0;
+      pass_decim[b] = 0;
+      pass_step[b] = 0;
+    end
+    change_start_by = -1;
     count_samples = 0;
     count_loads = 0;
     count_swaps = 0;
