@@ -265,3 +265,49 @@ the requirements and the specification.
        simple, and the interval that results is derived in the
        specification.
      - ``min_interval``
+
+Review of the layout
+--------------------
+
+The layout as it stood at run R05 was read (README, run records R01 to R05,
+flow scripts, constraints and the layout picture). Nothing was run for this
+review. The findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 30 26
+
+   * - Id
+     - Finding
+     - Fix
+     - Covered by
+   * - L1
+     - The run table gave the detailed router's remaining violations as
+       overflow, while the global route left 1,370 tracks over the adjusted
+       capacity. Cells and cell area shared one column.
+     - The widest filter stages moved above the logic south of the lane
+       band, and the stage-1 registers of odd lanes moved east. The first
+       global route now leaves 128 tracks, all at the register walls of a
+       9-row slice. The table gives the global route's overflow and its
+       capacity, and cells and area apart.
+     - Run R06 and its maps, ``make congestion-map``
+   * - L2
+     - The tree was built to 50 ps at SS, but no constraint held it there,
+       and the clock-path slew was never measured on the final layout.
+     - ``set_max_transition -clock_path 60`` in both modes, derived in the
+       specification (section Clocking). ``make signoff`` measures every
+       pin of both trees at SS, TT and FF.
+     - ``check-clock-tree`` and its broken copy, runs R06 and R07
+   * - L3
+     - Mutant 11 (the chip enable of ``u_tx_ram0`` held high) survived
+       without a test.
+     - The specification gives the cycles of every SRAM access (section
+       SRAM enables), and the bench checks every SRAM's enable against it
+       in every run. Mutant 99 stays listed, since only a core reset shorter
+       than the specified 24 cycles shows it.
+     - The sign-off's mutant check, ``sram-enable-bad``
+   * - L4
+     - The layout picture drew every routing layer and hid the floorplan.
+     - ``doc/layout.png`` now shows the cells coloured by unit, the SRAMs
+       outlined and named and no signal routing, at about 130 KB.
+     - ``make layout-picture``

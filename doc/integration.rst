@@ -1,104 +1,198 @@
 Nukus-DPC integration notes
 ===========================
 
-These notes are for the chip integration team. They derive the floorplan of
-``nukus_dpc`` from its synthesized netlist, and list the views that the block
-hands over and how the top should use them.
-
-Size
-----
-
-The plan counted on about 50,000 placed cells, with the tap count TAPS to be
-set between 2 and 4 to come nearest. Trial synthesis (run R01) gave 16,149,
-20,349 and 24,244 cells at TAPS = 2, 3 and 4, so no value reaches the plan.
-We build with TAPS = 4, the largest, and take the measured size as the
-planned one: about 26,000 cells at placement and 33,000 after the clock tree,
-hold repair and fill (run R03). The filter is about 12,300 of them.
-
-Floorplan
----------
-
-Utilization is the synthesized netlist's cells, taps and macros over the
-core. The figures below are those of run R02.
-
-=============================  ===============
-Item                           Value
-=============================  ===============
-Standard cells                 3,726 um2
-Taps                           100 um2
-Macros (five)                  5,770 um2
-Start utilization              54%
-Core                           164.5 x 108.3 um
-Die (aspect 1.5:1)             168.9 x 112.6 um
-Top of the macro row           86.7 um
-Rows left for the lane band    77, 9 per lane
-=============================  ===============
-
-The core follows from (3,726 + 100 + 5,770) / 0.54 = 17,770 um2 at an aspect
-of 1.5. The macro row is set by the 84 um transmit RAMs plus their halos.
-That leaves 9 rows for each of the eight lane slices instead of the 16 rows
-of the plan. The plan's floor is 8 rows, so the macro row stands, and each
-register taller than 9 bits folds into adjacent bit-ordered columns on the
-same rows of its slice.
-
-Macro row, from the west: ``u_tx_ram0`` (MY, pins east), the capture and
-alignment channel, ``u_tx_ram1`` (R0, pins west), ``u_fb_ram0`` above
-``u_fb_ram1`` (MY, pins east), the LMS engine and sequencer, and
-``u_coef_ram`` (R0, pins west) at the east end. Every macro faces a logic
-channel with its M4 pins, and a halo of 2.16 um keeps cells off its edges.
-
-Pins
-----
-
-======================================  =====  ==============================
-Ports                                   Edge   Order
-======================================  =====  ==============================
-``tx_data``, ``tx_valid``               west   lane i within lane slice i,
-                                               lane 0 at the north
-``dac_data``, ``dac_valid``             east   as ``tx_data``
-``fb_*``, ``seq_*``, ``scan_*``,        south  ``clk`` at the centre
-``clk``, ``rst_n``
-``ring_*``                              north
-VDD, VSS                                M9     pins across the whole die
-======================================  =====  ==============================
-
-Signals route on M1 to M7. M8 and M9 carry only power, and the top may route
-over the block on M8 and above only where it keeps clear of the supply pins.
-
-Clocks
-------
-
-The top balances its clocks to our insertion delay, and the port budgets
-count from the mean clock arrival at our registers. The measured insertion
-delay of ``clk`` is given in the README's table with the run that measured
-it. ``ring_clk`` is asynchronous to ``clk``, and every path between them is
-bounded by a maximum delay of one core period and carries no hold check.
+``nukus_dpc`` is a hard block of 168.885 x 112.590 um on ASAP7, closed flat at
+1.1 GHz. These notes give chip integration what it needs beyond the views:
+where the pins are, what the top must balance and drive, the resets, scan,
+the supplies and the routing keep-outs. Figures name the run that measured
+them, and run R07 is the release run.
 
 Views
 -----
 
-``make handoff`` writes under ``build/handoff/``:
+``make handoff`` writes the views from the routed and signed-off database
+under ``build/handoff/``. Each is written in a session of its own, so each
+Liberty file holds one corner, and ``views.done`` records the layout that
+they came from.
 
-==========================  =====================================================
-View                        Notes
-==========================  =====================================================
-GDS                         Cells merged; the SRAMs stay as abstracts, since the
-                            kit has no layout for them
-LEF                         Abstract with pins, obstructions and M9 supplies
-Liberty, SS and FF          One session per corner, from an SDC without driving
-                            cells, so the fast view keeps its own clock-to-output
-Netlist                     The routed netlist with scan stitched
-SPEF                        Per corner, from the routed layout
-SDC                         By mode, ``func`` and ``shift``
-==========================  =====================================================
+============================  =====================================================
+View                          Content
+============================  =====================================================
+``gds/nukus_dpc.gds``         The merged layout, one top cell ``nukus_dpc``. The
+                              SRAMs stay as abstracts, since the kit has no layout
+                              for them
+``lef/nukus_dpc.lef``         Size, pins with their layers, obstructions, and the
+                              M9 supply pins
+``netlist/nukus_dpc.v``       The routed netlist with scan stitched, without fill,
+                              decap and taps
+``sdc/nukus_dpc_func.sdc``    Functional and scan shift constraints, each standing
+``sdc/nukus_dpc_shift.sdc``   alone
+``lib/nukus_dpc_SS.lib``      Timing models at SS and FF, from extracted wires and
+``lib/nukus_dpc_FF.lib``      an SDC without input drivers
+``spef/nukus_dpc_SS.spef``    Parasitics for each corner
+``spef/nukus_dpc_FF.spef``
+============================  =====================================================
 
-Timing on paths through the SRAMs rests on their typical-only views with a
-10% derate, so those figures are estimates at SS and FF.
+``make load-check`` reads the views as the top will, and ``make signoff``
+runs it (section Load check).
 
-Test
+Pins
 ----
 
-Scan runs at 100 MHz on both clocks, with ``scan_en`` high. Chains are stitched
-by location after placement, one clock domain each, at most 400 flops, and
-invert at every SDFH flop. Chains on ``ring_clk`` take the highest scan port
-numbers. Clock gates open on ``scan_en``.
+Signal pins are on M4 on the west and east edges and on M5 on the south and
+north edges, at 0.096 um (M4) and 0.192 um (M5) pitch.
+
+======================================  =====  ==============================
+Ports                                   Edge   Order
+======================================  =====  ==============================
+``tx_data``, ``tx_valid``               west   ``tx_valid`` at the north,
+                                               then lane i within lane slice
+                                               i, lane 0 at the north
+``dac_data``, ``dac_valid``             east   as ``tx_data``
+``fb_*``, ``seq_*``, ``scan_*``,        south  ``clk`` at the centre of the
+``clk``, ``rst_n``                             group, x = 82.9 to 91.9 um
+``ring_*``                              north  x = 82.5 to 86.2 um
+VDD, VSS                                M9     straps across the whole die
+======================================  =====  ==============================
+
+The load check reads this table and fails if a pin of the LEF is on another
+edge.
+
+Floorplan
+---------
+
+The outline was fixed at RTL freeze for 54% start utilization: core
+164.538 x 108.270 um inside a margin of 2.16 um. The macro row stands on the
+south edge of the core and is 86.7 um tall, set by the 84 um transmit RAMs.
+From the west: ``u_tx_ram0`` (MY), a 24 um channel, ``u_tx_ram1`` (R0),
+``u_fb_ram0`` above ``u_fb_ram1`` (MY), the logic area, and ``u_coef_ram``
+(R0) at the east end. Each macro's M4 pins face a logic channel, and a halo of
+2.16 um keeps cells off its edges.
+
+The lane band above the macro row has 9 rows a lane slice, lane 0 at the
+north. The slice placement script ``flow/slices.tcl`` places and fixes every
+filter register in bit-ordered columns inside its slice. The layout flow runs
+it as the stage ``slices``, after scan flops replace the plain ones and before
+global placement. It fixes two things: no register leaves its lane's slice,
+and the widest stages of the filter stand above the logic south of the band,
+with the stage-1 registers of odd lanes 10.8 um east of the even lanes'.
+Without the second, global routing overflowed by 1,370 tracks over the SRAMs
+(run R06). A derivative with another outline reruns it unchanged: it takes
+the rows of each slice from the core height and the macro row, and the
+columns from ``stage_centres`` (shares of the core width) and
+``lane_stagger`` in ``flow/settings.tcl``, which must be set again wherever
+the macros below the band move.
+
+Clocks
+------
+
+The top balances ``clk`` at its port registers to our mean arrival at the
+block's registers: 182.5 ps at SS (166.6 to 200.6 ps) and 111.9 ps at FF,
+from the clock pin (run R07). Skew at SS is 22.2 ps, and the clock-path
+transition is at most 48.1 ps at SS against a limit of 60 ps. The timing
+models hold these latencies in their arcs, so a top that times with them
+needs no latency of its own on the block's clock pin. ``ring_clk`` is
+asynchronous to ``clk``, and its ports have budgets of 2.0 ns.
+
+Port budgets count from the mean arrival: 360 ps on ``tx_*``, 455 ps on
+``fb_*``, ``seq_set`` and ``seq_hold``, 410 ps on ``dac_*`` and the
+sequencing outputs, and 2.0 ns on ``ring_in_*`` and ``ring_out_*``. The
+block expects each input driven like ``BUFx4f_ASAP7_75t_L`` and each output
+loaded by 4 fF.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and synchronized inside, for
+assertion and release alike.
+
+================  =================  ==============================================
+Reset             Minimum length     Alone, it
+================  =================  ==============================================
+``rst_n``         24 ``clk`` cycles  Clears the filter, the LMS engine, the active
+                  (21.8 ns)          set and the core's copy of the configuration,
+                                     holds ``dac_*`` and the sequencing outputs at
+                                     zero and ignores ``tx_*``, ``fb_*`` and
+                                     ``seq_*``. The ring node then sends the
+                                     configuration again. SRAM contents are kept.
+``ring_rst_n``    8 ``ring_clk``     Clears the ring registers and holds
+                  cycles (32 ns)     ``ring_out_valid`` at 0. The core then gets the
+                                     reset configuration, with correction and
+                                     adaptation off.
+================  =================  ==============================================
+
+A domain is in reset from the third edge of its clock after the pin falls to
+the second edge after it rises. The timing models carry setup arcs on
+``rst_n`` and ``ring_rst_n`` but no hold arcs, because the constraints cut
+hold into the synchronizers.
+
+Scan
+----
+
+Scan shifts at 100 MHz on both clocks with ``scan_en`` high, which also opens
+every clock gate. The top holds ``scan_en`` low in functional mode; the
+functional model has no arc on it, and the shift constraints time it.
+
+========  ==========================  ============  ======  =========
+Chains    Ports                       Clock         Flops   Output
+========  ==========================  ============  ======  =========
+0 to 12   ``scan_in[i]`` to           ``clk``       355     inverted
+          ``scan_out[i]``
+13        ``scan_in[13]`` to          ``clk``       351     inverted
+          ``scan_out[13]``
+14, 15    ``scan_in[i]`` to           ``ring_clk``  252     true
+          ``scan_out[i]``
+========  ==========================  ============  ======  =========
+
+The nine first stages of the synchronizers are not scanned.
+
+Power
+-----
+
+VDD and VSS are M9 straps of 1.6 um, 5.4 um apart on each net, across the
+whole die from y = 2.15 to 110.44 um (VSS at x = 3.229 + 5.4k um, VDD at
+x = 5.829 + 5.4k um). The top's straps must join every one of them where they
+leave the core at the north and south edges, since the sign-off's drop
+analysis feeds each net there.
+
+At the sustained workload the block draws 43.6 mW at 1.1 GHz and the typical
+corner, of which the five SRAMs take 30.5 mW (run R07). Its static drop is 1.51% of the
+supply (10.6 mV) against the limit of 2%, so the top's own drop to these feed
+points must stay within the other 0.49 points.
+
+Routing over the block
+----------------------
+
+Signals use M2 to M7, and M8 and M9 carry the supply mesh. The LEF obstructs
+the whole footprint on every layer up to M9, so the top routes no signal over
+the block and joins only the M9 supply straps.
+
+Estimates
+---------
+
+The SRAMs have typical-only timing views, which the constraints derate by
+10%. Every path into or out of an SRAM, and the SRAMs' share of the power,
+is therefore an estimate at SS and FF. DRC and LVS treat the SRAMs as black
+boxes.
+
+Load check
+----------
+
+``make load-check`` reads the kit's technology and cell LEFs, the block's
+LEF, the kit's Liberty and the block's Liberty, at SS and then at FF, with a
+small top (``tests/cases/load_top.v``) that holds one ``nukus_dpc`` and a
+register on every port. It fails on any message that names the block's
+views, on a pin off the edge that the Pins table gives, on a GDS whose top
+cell differs from the LEF in name or size, on an unconstrained block port, on
+a port without its arcs, and on negative slack. It then checks that each
+port's model figure and budget fit the period less the uncertainty, and that
+the model's port slacks agree with the block's own sign-off within 25 ps.
+
+The model leaves the 5% derate out of the block's own clock paths, which
+reach 205 ps at SS, and takes its wires from the layout's extraction rather
+than the sign-off's. Together these move a port's slack by up to about 20 ps
+at SS, so the tolerance is 25 ps. ``scan_en``, ``rst_n`` and ``ring_rst_n``
+lack the arcs named in the Resets and Scan sections, and the check lists
+them with the constraint that removes them. ``make load-check-bad`` moves
+``tx_valid`` to the east edge of a copy of the LEF, and the check must fail
+on it.

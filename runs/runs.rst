@@ -4,18 +4,24 @@ Runs
 One row for each run that decided something. Slack is at SS in ``func``
 (worst of every mode and corner for the sign-off runs), hold at FF.
 
-=====  ===========  ===============  =======  ======  ======  ==========  =====  ============
-Run    Commit       Stage reached    WNS      TNS     Hold    Overflow    DRC    Cell area
-=====  ===========  ===============  =======  ======  ======  ==========  =====  ============
-R01    (trial RTL)  synthesis        +3 ps    0       n/a     n/a         n/a    3,726 um2
-R02    7c6d73a      placement        -28 ps   -28 ps  n/a     n/a         n/a    26,191 cells
-R03    7c6d73a      sign-off         +21.9    0       +12.6   0           0      4,948 um2
-R04    581a4a1      sign-off         +33.5    0       +10.0   0           0      4,832 um2
-R05    395475d      sign-off (PASS)  +33.5    0       +10.0   0           0      4,832 um2
-=====  ===========  ===============  =======  ======  ======  ==========  =====  ============
+=====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
+Run    Commit       Stage reached    WNS      TNS     Hold    GR overflow      DRC    Cells   Cell area
+=====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
+R01    (trial RTL)  synthesis        +3 ps    0       n/a     n/a              n/a    24,244  3,726 um2
+R02    7c6d73a      placement        -28 ps   -28 ps  n/a     n/a              n/a    26,191  not kept
+R03    7c6d73a      sign-off         +21.9    0       +12.6   not kept         0      32,910  4,948 um2
+R04    581a4a1      sign-off         +33.5    0       +10.0   1,370 / n.k.     0      31,687  4,832 um2
+R05    395475d      sign-off (PASS)  +33.5    0       +10.0   1,370 / 1,438    0      31,687  4,832 um2
+R06    d9204ab      sign-off         +32.5    0       +10.9   128 / 71         0      31,096  4,764 um2
+=====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
 wire and clock model. Placement slack uses ideal clocks. Sign-off slack is
-with propagated clocks, extracted parasitics and 5% OCV. Overflow is the
-detailed router's remaining violations; DRC counts markers beyond those of a
-stock block.
+with propagated clocks, extracted parasitics and 5% OCV. GR overflow is the
+global router's tracks over the adjusted capacity (the layers' tracks less
+blockages and less the 25% that the layer adjustment holds back on M2 to M7),
+at the first global route and at the one that detailed routing starts from.
+R02 and R03 kept no global route log, and R04 only its first figure (n.k.,
+not kept). DRC counts markers beyond those of a stock block. Cells are placed cells without taps and fill, and cell area is
+theirs. R06 reached every sign-off check but ``record``, whose figures it
+moved (record R06).
