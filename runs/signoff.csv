@@ -2,16 +2,16 @@ name,figure,value
 nukus_dpc,bench_cycles,8734
 nukus_dpc,bench_latency_cycles,5
 nukus_dpc,bench_samples_per_cycle,8
-nukus_dpc,cell_area_um2,4832.28
+nukus_dpc,cell_area_um2,4763.72
 nukus_dpc,core_area_um2,17814.5
 nukus_dpc,die_area_um2,19014.8
 nukus_dpc,excepted_endpoints,2412
 nukus_dpc,exceptions,8
-nukus_dpc,hold_slack_ns,0.010043
+nukus_dpc,hold_slack_ns,0.010854
 nukus_dpc,max_delays_ns,0.909
 nukus_dpc,period_ns,0.909
-nukus_dpc,power_mw,44.7446
-nukus_dpc,setup_slack_ns,0.033549
+nukus_dpc,power_mw,43.5898
+nukus_dpc,setup_slack_ns,0.032495
 nukus_dpc,synth_cells,24239
 nukus_dpc,timed_endpoints,23550
-nukus_dpc,wire_length_um,316277
+nukus_dpc,wire_length_um,244575
