@@ -5,7 +5,7 @@ Nukus-DPC integration notes
 1.1 GHz. These notes give chip integration what it needs beyond the views:
 where the pins are, what the top must balance and drive, the resets, scan,
 the supplies and the routing keep-outs. Figures name the run that measured
-them, and run R07 is the release run.
+them. Run R07, on commit db06fa3, is the release run.
 
 Views
 -----
