@@ -5,7 +5,8 @@ Version 1.0 of ``nukus_dpc`` is the block closed at 1.1 GHz on ASAP7 under the
 outline frozen with the RTL (commit 395475d). Its figures come from run R07,
 ``make -k signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
 db06fa3, which gave ``SIGNOFF PASS`` with every own check passing, and
-``signoff run signoff/nukus_dpc.toml --release`` passed on the same build.
+``signoff run signoff/nukus_dpc.toml --release`` passed on the same build. The
+release commit is 25b9900, on which both passed again (run R08).
 
 Views
 -----

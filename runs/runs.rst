@@ -14,6 +14,7 @@ R04    581a4a1      sign-off         +33.5    0       +10.0   1,370 / n.k.     0
 R05    395475d      sign-off (PASS)  +33.5    0       +10.0   1,370 / 1,438    0      31,687  4,832 um2
 R06    d9204ab      sign-off         +32.5    0       +10.9   128 / 71         0      31,096  4,764 um2
 R07    db06fa3      sign-off (PASS)  +32.5    0       +10.9   128 / 71         0      31,096  4,764 um2
+R08    25b9900      sign-off (PASS)  +32.5    0       +10.9   128 / 71         0      31,096  4,764 um2
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
