@@ -4,7 +4,8 @@ Nukus-DPC interface
 This document lists what is seen at the ports and registers of ``nukus_dpc``,
 and the outcome wherever two requests can meet on one address or resource.
 Cycle numbering and the arithmetic are those of the Nukus-DPC
-specification.
+specification. It describes version 1.1, which adds the saturation status to
+version 1.0.
 
 Ports
 -----
@@ -53,7 +54,8 @@ it is ignored. Both are acknowledged with DONE.
 Address  Name            Type  Reset      Fields
 =======  ==============  ====  =========  ==============================================
 0x00     ``ID``          RO    see text   ``0x4E44_0000`` plus T
-0x04     ``CTRL``        RW    0          [0] ``CORRECT_EN``, [1] ``ADAPT_EN``
+0x04     ``CTRL``        RW    0          [0] ``CORRECT_EN``, [1] ``ADAPT_EN``,
+                                          [2] ``SAT_CLEAR`` (1.1, WO, reads 0)
 0x08     ``INTERVAL``    RW    0x400      [11:0] least cycles between segment starts
 0x0C     ``FB_DELAY``    RW    0          [7:0] loopback window delay f in cycles
 0x10     ``OFFSET``      RW    0          [10:0] sample offset of feedback sample 0
@@ -63,8 +65,9 @@ Address  Name            Type  Reset      Fields
 0x20     ``COEF_CMD``    RW    0          write [1:0]: 1 read, 2 write, 3 reload;
                                           read [0] BUSY, [1] DONE, [2] REFUSED
 0x24     ``STATUS``      RO    0          [0] ``CORE_READY``, [1] ``LOADED``,
-                                          [2] ``CFG_PENDING``, [13:8] ``ACTIVE_SET``,
-                                          [23:16] ``UPDATES``, [31:24] ``VOIDS``
+                                          [2] ``CFG_PENDING``, [3] ``SATURATED`` (1.1),
+                                          [13:8] ``ACTIVE_SET``, [23:16] ``UPDATES``,
+                                          [31:24] ``VOIDS``
 0x28     ``VOID_CAUSE``  RO    0          Cause of the last void segment: [0] ``TX_GAP``,
                                           [1] ``COUNT``, [2] ``SET_CHANGE``
 0x40     ``COEF_WORD0``  RW    0          Set word bits 31 to 0
@@ -84,6 +87,29 @@ the command's handshake is back to idle. A refused frame also returns REFUSED
 in its header. ``STATUS`` and ``VOID_CAUSE`` read 0 while the core is in
 reset and after a ring reset until the first refresh, and ``CFG_PENDING``
 reads 1 while the core is in reset.
+
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+``STATUS.SATURATED`` is a sticky flag. It is set when a sample of any lane was
+clamped in the final add, because its rounded sum lay outside -32768 to 32767,
+and that sample leaves on ``dac_data`` with ``dac_valid`` high. An output of
+exactly 32767 or -32768 that was not clamped does not set it. Version 1.0 has
+no saturation flag, and it ignores ``CTRL`` bit 2.
+
+Firmware clears the flag by writing ``CTRL`` with ``SAT_CLEAR`` set and its
+other bits unchanged. The request goes to the core with the next configuration
+bundle. The core has taken it when ``STATUS.CFG_PENDING`` reads 0, and a
+``STATUS`` read that starts 20 ``ring_clk`` cycles later reflects the clear.
+If the core takes the bundle in cycle t, the clear covers the clamped samples
+on ``dac_data`` up to cycle t, and a clamped sample in cycle t+1 or later sets
+the flag again.
+
+Only a core reset and a clear request return the flag to 0. Writes of the other
+configuration registers, and ``CTRL`` writes with ``SAT_CLEAR`` at 0, send
+bundles that clear it only if a request is already pending. A ring reset alone
+keeps the flag. Like the other copied fields, ``SATURATED`` reads 0 while the
+core is in reset and after a ring reset until the first refresh.
 
 Sequencing
 ----------
@@ -106,7 +132,9 @@ Requests that meet
 ------------------
 
 The coefficient RAM has one port, shared by ring commands and the set-change
-sequence. The LMS update writes only the shadow flops. The outcomes are fixed:
+sequence. The LMS update writes only the shadow flops. The saturation flag is
+set by the filter, and cleared by a core reset or by the request that rides in
+a configuration bundle. The outcomes are fixed:
 
 ========================================  ====================================================
 Case                                      Outcome
@@ -156,4 +184,27 @@ Access in the first cycle after reset     The logic leaves reset on the second e
                                           ``STATUS.CORE_READY`` is 1. Samples sampled by the
                                           third ``clk`` edge after ``rst_n`` rises are filtered
                                           normally, with a zero set.
+Clamped sample loaded into the output     Kept. The set wins over the clear, and the sample is
+register on the edge that takes a         on ``dac_data`` in the cycle after the take.
+``SAT_CLEAR`` bundle
+``SAT_CLEAR`` written while an earlier    The request waits and goes with the next bundle,
+bundle is in flight                       which clears the flag. The earlier bundle does not
+                                          clear it, unless it carried an earlier request. A
+                                          write in the ring cycle that launches the earlier
+                                          bundle is handled the same way.
+Ring reset after a clip                   Kept. The reset drops a request that has not been
+                                          launched, and the bundle sent after it carries no
+                                          clear. ``STATUS`` reads 0 until the first refresh,
+                                          and ``SATURATED`` then reads 1.
+Core reset after a clip                   Cleared. The ring node also drops a pending
+                                          request, and one written while
+                                          ``STATUS.CORE_READY`` reads 0.
+``STATUS`` read during the refresh after  The read returns the flag from before or after the
+a clear                                   clear. A read that starts 20 ``ring_clk`` cycles
+                                          after ``STATUS.CFG_PENDING`` reads 0 returns the
+                                          cleared value, or 1 if a later clip set it again.
+``STEP`` or another configuration write   Kept. Its bundle carries ``SAT_CLEAR`` only when a
+after a clip                              request is pending, normally not.
+``SAT_CLEAR`` written 0 after a write     The request stays and goes with the next bundle. A
+of 1                                      write of 0 does not cancel it.
 ========================================  ====================================================

@@ -13,7 +13,9 @@ by LMS. Configuration arrives over a daisy-chained register ring on its own
 
 The block is one flat level, ``nukus_dpc``, implemented on ASAP7 and closed at
 SS, 0.63 V, 100 C. Ports, registers and the order of events that meet on one
-resource are listed in the Nukus-DPC interface document.
+resource are listed in the Nukus-DPC interface document. This specification
+describes version 1.1, which adds a sticky saturation flag to the released
+version 1.0.
 
 Parameters and names
 --------------------
@@ -77,6 +79,32 @@ core reset, and whenever ``CTRL.CORRECT_EN`` is 0, the filter coefficients are
 zero and y(n) = x(n).
 
 After a core reset the history holds zeros.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+A sample is clamped when its rounded sum, (256*x(n) + corr(n) + 128) >>> 8,
+lies outside -32768 to 32767. Each lane registers this clamp decision in
+``sat_q`` on the edge that loads the rounded and saturated result into
+``fin_q``, one bit per lane.
+
+A lane clips when ``sat_q`` and ``valid_q[3]`` are both high. ``valid_q[3]``
+is the bit that loads ``fin_q`` into the output register ``out_q``, so the clip
+counts on the edge at which the clamped sample enters ``out_q``. ``dac_valid``
+is ``valid_q[4]``, which belongs to the sample already in ``out_q`` and would
+qualify the clip one edge late. The filter ORs the clips of its eight lanes.
+
+The flag ``saturated_q`` is placed in the core side of the ring node and loads
+on the same edge as ``out_q``. A core reset clears it. Otherwise a clip sets
+it, and a configuration bundle with ``SAT_CLEAR`` clears it on the edge on
+which the core takes the bundle (*Register ring*). The set wins over the
+clear. A clamped sample that ``out_q`` loads on the take edge, or on any later
+edge, therefore keeps the flag set, and only the clips loaded before that edge
+are cleared. When the sample presented in cycle c is clamped, the flag is 1
+from cycle c+5, the cycle in which that sample is on ``dac_data``. A result of
+exactly 32767 or -32768 that was not clamped does not set the flag.
+
+Version 1.0 has neither the clamp register nor the flag.
 
 Coefficient sets
 ----------------
@@ -358,6 +386,8 @@ During a core reset and after it:
   store is not loaded, the shadow is not ready, every segment is void and the
   accumulators are clear;
 * the core's copy of the configuration returns to its reset values;
+* the saturation flag is 0, and the ring node drops a pending ``SAT_CLEAR``
+  request while it sees the core not ready;
 * the contents of the SRAMs are kept.
 
 When the core leaves reset the ring node sends the whole configuration again.
@@ -376,7 +406,9 @@ ring registers return to their reset values. After the reset the ring node
 sends this configuration to the core, so the core also returns to its
 configuration reset values (correction and adaptation off). A coefficient
 command that was in progress is abandoned on the ring side and completed or
-dropped on the core side, and the core's handshakes return to idle.
+dropped on the core side, and the core's handshakes return to idle. A pending
+``SAT_CLEAR`` request is dropped and the saturation flag is kept, because the
+bundle sent after the reset carries no clear.
 
 Both resets together act as a core reset followed by the configuration being
 sent once both domains are out of reset.
@@ -392,8 +424,8 @@ idle at zero on both sides:
 ==========  ===========  =========================================================
 Handshake   Started by   Carries
 ==========  ===========  =========================================================
-config      ring         The whole configuration (``CTRL`` to ``STEP``), to the
-                         core
+config      ring         The whole configuration (``CTRL`` to ``STEP``) and the
+                         ``SAT_CLEAR`` request, to the core
 coef        ring         A coefficient command, index and 256-bit word to the core,
                          and the 256-bit word read back
 status      ring         ``STATUS`` fields from the core, requested continuously
@@ -408,6 +440,14 @@ its own reset, so a request left high across a reset is never taken twice.
 The ring side raises a request only when the synchronized acknowledge is low.
 A synchronized core-ready flag, low while the core is in reset, tells the
 ring side to drop its requests and refuse commands.
+
+The saturation flag crosses inside the config and status handshakes, with no
+scheme of its own. The ``SAT_CLEAR`` request is bit 47 of the held bundle
+(``cfg_hold_q``), and ``SATURATED`` is bit 27 of the status word
+(``status_hold_q`` on the core side, ``status_copy_q`` on the ring side). Both
+are the most significant bits, so every field keeps its bit number of version
+1.0. The core looks at the request only on the edge on which it takes the
+bundle, and the flag is held and copied with the other status fields.
 
 Register ring
 -------------
@@ -449,6 +489,27 @@ The register map is in the interface document. Configuration registers are
 held in the ring node and copied to the core by the config handshake whenever
 one is written, after a ring reset and after the core leaves reset. A write
 during a transfer is sent by the next transfer.
+
+``CTRL`` bit 2, ``SAT_CLEAR``, is not stored with ``CTRL``. A ``CTRL`` write
+with the bit at 1 sets a clear request (``sat_clear_q``), which rides in the
+next bundle and is dropped on the ring edge that launches that bundle. A write
+in the ring cycle that launches an earlier bundle also makes the configuration
+pending again, so the request is kept for the next bundle, and the earlier one
+carries the request as it stood before the write. A ``CTRL`` write with the bit
+at 0 leaves a pending request in place. The bundles sent for writes to the
+other configuration registers carry the request as it stands, normally 0, so
+they never clear a clip that firmware has not read. A ring reset drops the
+request, and so does the core-ready flag while it is low, so the bundle sent
+after either reset carries no clear. Version 1.0 ignores ``CTRL`` bit 2.
+
+``STATUS.CFG_PENDING`` falls on the ring edge that launches a bundle. The
+request passes the two-flop synchronizer, and the core takes the bundle on the
+next edge, about three ``clk`` cycles (2.7 ns) after the launch and within the
+same ``ring_clk`` cycle. A read that finds ``CFG_PENDING`` at 0 was therefore
+sampled after the take, unless the core went into reset meanwhile, which
+clears the flag as well. A ``STATUS`` read that starts 20 ``ring_clk`` cycles
+later shows the flag as it stood after the take, because the status copy is
+at most 20 ``ring_clk`` cycles old.
 
 A coefficient command (``COEF_CMD`` = 1 read, 2 write, 3 reload) is refused
 while the previous command is busy or the core is not ready. A write of 0 to
@@ -562,3 +623,23 @@ sign-off. With 54% starting utilization the frozen netlist gives a die of
 (17,815 um2). This outline is now fixed. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, given in its
 commit.
+
+Version 1.1 changes the RTL after the freeze to add the saturation flag. The
+1.0 sources stay as released, and the 1.1 RTL is the released RTL with
+``eco/saturation_rtl.patch`` applied. The change is made as an ECO on the
+routed 1.0 database, and every 1.0 cell stays where it is. Ports, the other
+registers and fields, latency, throughput and the datapath values do not
+change. The change adds 13 registers. Each is a scan flop, stitched into the
+chain of its clock next to its nearest scan flop, so that chain grows by one
+and no chain exceeds 400 flops:
+
+=======================  ============  ====  ====================================================
+Register                 Clock         Bits  Holds
+=======================  ============  ====  ====================================================
+``sat_q``                ``clk``       8     Clamp decision, one in each lane
+``saturated_q``          ``clk``       1     The saturation flag
+``sat_clear_q``          ``ring_clk``  1     Pending ``SAT_CLEAR`` request
+``cfg_hold_q[47]``       ``ring_clk``  1     Request in the held bundle, gated with the bundle
+``status_hold_q[27]``    ``clk``       1     Flag in the core's status word, gated with the word
+``status_copy_q[27]``    ``ring_clk``  1     Flag in the ring side's copy, gated with the copy
+=======================  ============  ====  ====================================================
