@@ -1,5 +1,9 @@
 # SYNTHESIS
 SYNTH = gatesyn tools/synth.tcl
+
+# The ECO's synthesis records how the released RTL's operators were built, and builds the changed RTL
+# like it. $(call synth_eco,NETLIST,STAGES,REPORTS,record|like,CHOICES)
+synth_eco = gatesyn tools/synth_eco.tcl $(1) $(2) $(3) $(4) $(5)
 SYNTH_REFERENCE = gatesyn ref --top $(DESIGN) -G TAPS=$(TAPS) --ignore-assertions
 
 # LAYOUT
@@ -35,13 +39,13 @@ endef
 comma := ,
 export equiv_job
 
-# $(call run_equiv,FOLDER,NETLIST,STAGES)
+# $(call run_equiv,FOLDER,NETLIST,STAGES[,RTL FILES])
 define run_equiv
 	rm -rf $(1)/in && mkdir -p $(1)/in
 	cp $(2) $(1)/in/netlist.v
 	cp -r $(3) $(1)/in/stages
 	$(SYNTH_REFERENCE) $(patsubst %,--lib %,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings $(1)/in/reference.found -o $(1)/in/reference.v $(RTL) > $(1)/reference.log 2>&1
+	  --findings $(1)/in/reference.found -o $(1)/in/reference.v $(if $(4),$(4),$(RTL)) > $(1)/reference.log 2>&1
 	echo "$$equiv_job" > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@grep -o 'Verdict: [A-Z]*' $(1)/equiv.log | tail -1
