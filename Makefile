@@ -196,41 +196,64 @@ layout-picture: doc/layout.png
 # GDS, LEF abstract, netlist, Liberty and SPEF at SS and FF, and the constraints by mode, all from the
 # final layout. Every view is written in a session of its own, so each Liberty file holds one corner.
 # views.done records the layout that the views were written from.
+# The rules write the views of the layout that HANDOFF_DB, HANDOFF_DEF and HANDOFF_GDS name into
+# HANDOFF, and each layout has a stamp of its own. Called plainly they hand off 1.0, which the 1.0
+# sign-off and load check read. make handoff calls them for 1.1, from the ECO stage's database.
 HANDOFF := build/handoff
-$(eval $(call stamp,handoff,$(ROUTED) $(GDS) flow/views.tcl $(CONSTRAINTS),$(SLOW_LIBS) $(FAST_LIBS)))
+HANDOFF_DB := $(ROUTED)
+HANDOFF_DEF := $(ROUTED_DEF)
+HANDOFF_GDS := $(GDS)
+HANDOFF_STAMP := handoff
+$(eval $(call stamp,$(HANDOFF_STAMP),$(HANDOFF_DB) $(HANDOFF_GDS) flow/views.tcl $(CONSTRAINTS),$(SLOW_LIBS) $(FAST_LIBS)))
+
+SAT_HANDOFF := build/sat/handoff
+SAT_HANDOFF_VARIABLES = HANDOFF=$(SAT_HANDOFF) HANDOFF_DB=$(SAT_ROUTED) HANDOFF_DEF=$(SAT_ROUTED_DEF) \
+  HANDOFF_GDS=$(SAT_GDS) HANDOFF_STAMP=sat_handoff
+
+.PHONY: handoff-views handoff-1.0 sat-handoff-check
 
 # $(call view,KIND,CORNER,MODE,LIBRARIES)
 define view
-	STAGE_IN=$(ROUTED) VIEW_OUT=$(HANDOFF) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_LIBS="$(4)" \
+	STAGE_IN=$(HANDOFF_DB) VIEW_OUT=$(HANDOFF) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_LIBS="$(4)" \
 	  $(LAYOUT) -log $(HANDOFF)/logs/$(1)_$(2)_$(3).log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/$(1)_$(2)_$(3).log; exit 1; }
 endef
 
-$(HANDOFF)/views.done: $(STAMPS)/handoff.sha
+$(HANDOFF)/views.done: $(STAMPS)/$(HANDOFF_STAMP).sha
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/gds
 	$(call view,abstract,SS,func,$(SLOW_LIBS))
 	$(call view,timing,SS,func,$(SLOW_LIBS))
 	$(call view,timing,FF,func,$(FAST_LIBS))
 	$(call view,sdc,SS,func,$(SLOW_LIBS))
 	$(call view,sdc,SS,shift,$(SLOW_LIBS))
-	cp $(GDS) $(HANDOFF)/gds/
-	sha256sum $(ROUTED) $(ROUTED_DEF) $(GDS) > $@
+	cp $(HANDOFF_GDS) $(HANDOFF)/gds/$(DESIGN).gds
+	sha256sum $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) > $@
 
-handoff: $(HANDOFF)/views.done
+handoff-views: $(HANDOFF)/views.done
 	@find $(HANDOFF) -type f ! -path '*/logs/*' ! -name views.done | sort
+
+handoff:
+	@$(MAKE) --no-print-directory handoff-views $(SAT_HANDOFF_VARIABLES)
+
+handoff-1.0: handoff-views
 
 # The views are read back as a top reads them, in a fresh OpenROAD session: the LEF and both Liberty
 # views, then the netlist with each SDC and each SPEF. The kit's own libraries warn of timing groups
-# on output pins (STA-1212), which the check suppresses; any other message fails it.
+# on output pins (STA-1212), which the check suppresses; any other message fails it. handoff-check
+# reads the 1.0 views and sat-handoff-check those of 1.1.
 handoff-check: $(HANDOFF)/views.done flow/views_check.tcl
 	VIEW_OUT=$(HANDOFF) VIEW_LIBS="$(SLOW_LIBS)" openroad -no_splash -exit -threads 4 flow/views_check.tcl > $(HANDOFF)/logs/check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|lef)' $(HANDOFF)/logs/check.log; \
 	  if grep -E 'WARNING|ERROR|Error' $(HANDOFF)/logs/check.log; then exit 1; fi; exit $$status
 
+sat-handoff-check:
+	@$(MAKE) --no-print-directory handoff-check $(SAT_HANDOFF_VARIABLES)
+
 # SIGN-OFF
 # The whole sign-off run on the final layout, after every level is rebuilt and the views are written
 # and read back. OWN_CHECK_TARGETS names the project's own checks that belong to it; make -k runs all of
-# them even where the run fails.
+# them even where the run fails. eco/saturation.mk adds the ECO of version 1.1 to this target: its own
+# sign-off run and own checks follow those of 1.0.
 SIGNOFF_FLAGS ?=
 OWN_CHECK_TARGETS ?= check-floorplan check-floorplan-broken check-clock-tree check-clock-tree-bad check-vt check-vt-bad \
   scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad bench-random \
@@ -247,6 +270,7 @@ signoff: signoff-run $(OWN_CHECK_TARGETS)
 # The targets that sign-off does not measure, on the routed layout.
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/saturation.mk
 
 # VERIFICATION
 # The bench and its mutants are judged by sign-off. The filter comparison and the runs from random

@@ -25,15 +25,26 @@ $(SAT_TB): $(SAT)/tb.done ;
 sat-sources: $(SAT)/rtl.done $(SAT)/tb.done
 
 # SYNTHESIS OF THE PATCHED RTL
+# Synthesis is run once more on the released RTL to record how it built each operator, and must give
+# the released netlist again. The patched RTL is then built like it, so that the operators that the
+# change does not touch keep their 1.0 form and the ECO netlist can be proved against this one.
 SAT_FLOW := $(SAT)/flow
 SAT_NETLIST := $(SAT_FLOW)/synth/$(DESIGN).v
-$(eval $(call stamp,sat_synth,$(SAT_RTL) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl,TAPS=$(TAPS) $(SLOW_LIBS)))
+SAT_CHOICES := $(SAT_FLOW)/synth_record/choices.txt
+$(eval $(call stamp,sat_record,$(RTL) $(CONSTRAINTS) tools/synth_eco.tcl flow/settings.tcl,TAPS=$(TAPS) $(SLOW_LIBS)))
+$(eval $(call stamp,sat_synth,$(SAT_RTL) $(SAT_CHOICES) $(CONSTRAINTS) tools/synth_eco.tcl flow/settings.tcl,TAPS=$(TAPS) $(SLOW_LIBS)))
 
-$(SAT_NETLIST): export RTL_FILES := $(SAT_RTL)
+$(SAT_CHOICES): $(STAMPS)/sat_record.sha $(NETLIST)
+	@mkdir -p $(SAT_FLOW)/synth_record $(SAT_FLOW)/logs
+	RTL_FILES="$(RTL)" $(call synth_eco,$(SAT_FLOW)/synth_record/$(DESIGN).v,$(SAT_FLOW)/synth_record/stages,$(SAT_FLOW)/synth_record/reports,record,$@) \
+	  > $(SAT_FLOW)/logs/synth_record.log 2>&1 || { tail -20 $(SAT_FLOW)/logs/synth_record.log; exit 1; }
+	@cmp -s $(SAT_FLOW)/synth_record/$(DESIGN).v $(NETLIST) || { rm -f $@; echo "the recording run did not give the released netlist"; exit 1; }
+
 $(SAT_NETLIST): $(STAMPS)/sat_synth.sha
 	@mkdir -p $(SAT_FLOW)/synth $(SAT_FLOW)/logs
-	$(SYNTH) $@ $(SAT_FLOW)/synth/stages $(SAT_FLOW)/reports/synth > $(SAT_FLOW)/logs/synth.log 2>&1 || { tail -20 $(SAT_FLOW)/logs/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(SAT_FLOW)/logs/synth.log
+	RTL_FILES="$(SAT_RTL)" $(call synth_eco,$@,$(SAT_FLOW)/synth/stages,$(SAT_FLOW)/reports/synth,like,$(SAT_CHOICES)) \
+	  > $(SAT_FLOW)/logs/synth.log 2>&1 || { tail -20 $(SAT_FLOW)/logs/synth.log; exit 1; }
+	@grep -h 'FLOW-040\|FLOW-063' $(SAT_FLOW)/logs/synth.log
 
 sat-synth: $(SAT_NETLIST)
 
@@ -73,6 +84,31 @@ sat-eco: $(SAT_ROUTED)
 	@cat $(SAT_FLOW)/reports/eco_sat/patch.rpt $(SAT_FLOW)/reports/eco_sat/eco.rpt $(SAT_FLOW)/reports/eco_sat/summary.rpt
 
 sat-gds: $(SAT_GDS)
+
+# EQUIVALENCE
+# The ECO netlist against the patched RTL with scan_en held low, as make equiv proves the placed 1.0
+# netlist.
+SAT_EQUIV_NETLIST := $(SAT_FLOW)/eco_sat_equiv.v
+$(SAT_EQUIV_NETLIST): $(SAT_ROUTED) ;
+
+sat-equiv: $(SAT_EQUIV_NETLIST) $(SAT_NETLIST) $(SAT)/rtl.done
+	$(call run_equiv,$(SAT_FLOW)/equiv,$(SAT_EQUIV_NETLIST),$(SAT_FLOW)/synth/stages,$(SAT_RTL))
+
+# SIGN-OFF OF VERSION 1.1
+# The ECO layout's own sign-off run, after its views are written and read back. make signoff runs it
+# after the 1.0 run, then the own checks of 1.1.
+SAT_SIGNOFF_LOG := $(SAT_FLOW)/logs/signoff.log
+SAT_OWN_CHECK_TARGETS := sat-check-floorplan sat-check-floorplan-broken sat-check-clock-tree sat-check-clock-tree-bad \
+  sat-check-vt sat-check-vt-bad sat-scan-shift sat-scan-shift-bad sat-xcheck sat-filter-compare sat-filter-compare-bad \
+  sat-bench-random sat-load-check sat-load-check-bad
+
+sat-signoff-run: $(SAT_GDS) $(SAT_NETLIST) $(SAT)/rtl.done $(SAT)/tb.done sat-handoff-check
+	signoff run signoff/$(DESIGN)_sat.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SAT_SIGNOFF_LOG) 2>&1; status=$$?; \
+	  grep -E '^(FAIL|ERROR|OPEN)|^ +(fail|error) ' $(SAT_SIGNOFF_LOG); tail -1 $(SAT_SIGNOFF_LOG); exit $$status
+
+.PHONY: sat-sources sat-synth sat-eco sat-gds sat-equiv sat-signoff-run
+
+signoff: sat-signoff-run $(SAT_OWN_CHECK_TARGETS)
 
 include eco/saturation_verify.mk
 include eco/saturation_checks.mk

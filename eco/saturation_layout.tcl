@@ -459,9 +459,11 @@ if {[dict get $first setup_ps] < $eco_setup_margin || [dict get $first hold_ps] 
 }
 set touched [dict keys $touched]
 
-write_def $prefill_def
-
 # FILL
+# The floorplan check reads the layout without fill, as it reads the placed 1.0 layout, so all fill
+# comes out for that DEF and goes back after it.
+remove_fillers
+write_def $prefill_def
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -522,3 +524,19 @@ close $report
 write_db $stage_out
 write_def [file rootname $stage_out].def
 write_verilog [file rootname $stage_out].v
+
+# EQUIVALENCE NETLIST
+# As the 1.0 flow writes it from the placed layout: no scan outputs, since the RTL has no scan path,
+# and no cell without a function. The database is written above, so this only changes the copy in
+# memory.
+foreach term [$block getBTerms] {
+  if {[string match "scan_out*" [$term getName]]} {
+    odb::dbBTerm_destroy $term
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master || [is_fill $inst]} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_verilog [file rootname $stage_out]_equiv.v

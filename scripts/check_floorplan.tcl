@@ -35,7 +35,9 @@ set die_height [um [$die dy]]
 
 # OUTLINE AND UTILIZATION
 # The die is the outline frozen with the RTL, sized for 54% at the start, and taps, scan and repair
-# may add at most ten points.
+# may add at most ten points. Every instance counts, macros and taps included, so a filled layout
+# reads about 0.93 and is checked on its DEF from before the fill. The clock tree and repair cells
+# count there too, and the 1.0 routed layout without its fill reads 0.595 (0.568 when placed).
 set offenders {}
 lassign $die_size frozen_width frozen_height
 if {abs($die_width - $frozen_width) > 0.0005 || abs($die_height - $frozen_height) > 0.0005} {
@@ -45,13 +47,17 @@ if {$frozen_width != 168.885 || $frozen_height != 112.590} {
   lappend offenders "settings give the die as $die_size"
 }
 set area 0.0
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] in $fill_cells} {
+    incr fill
+  }
 }
 set used [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
 if {$used < 0.53 || $used > 0.64} {
-  lappend offenders [format "placed utilization %.3f" $used]
+  lappend offenders [format "placed utilization %.3f%s" $used [expr {$fill ? " with $fill fill and decap cells" : ""}]]
 }
 puts [format "utilization %.3f, die %.3f x %.3f um, core %.3f x %.3f um" $used $die_width $die_height [um [$core dx]] [um [$core dy]]]
 verdict outline $offenders
@@ -329,12 +335,15 @@ puts "$chains chains, [dict size $on_chain] scan flops"
 verdict scan_chains $offenders
 
 # LANE SLICES
-# Every register of a lane lies inside its slice, fixed, and in the core.
+# Every register of a lane lies inside its slice, fixed, and in the core. A register is any cell
+# with a CLK input and a Q or QN output, so one-bit registers such as sat_q count without a bit index.
 set row_step [expr {round($row_height * $dbu)}]
 set offenders {}
 set count 0
 foreach inst [$block getInsts] {
-  if {![regexp {^u_filter\.g_lane\\?\[(\d+)\\?\]\.u_lane\.(?:\w+\.)*(\w+)\\?\[(\d+)\\?\]} [$inst getName] -> lane register bit]} continue
+  if {![regexp {^u_filter\.g_lane\\?\[(\d+)\\?\]\.u_lane\.} [$inst getName] -> lane]} continue
+  set master [$inst getMaster]
+  if {[$master findMTerm CLK] eq "NULL" || ([$master findMTerm Q] eq "NULL" && [$master findMTerm QN] eq "NULL")} continue
   incr count
   set box [$inst getBBox]
   set top [expr {[$core yMax] - $lane * $slice_rows * $row_step}]

@@ -9,7 +9,7 @@
 # flow's extraction rather than sign-off's, which together move a port's slack by up to about 20 ps
 # at SS.
 LOAD_TOLERANCE_PS := 25
-LOAD_CHECKS := build/own_checks/load
+LOAD_CHECKS ?= build/own_checks/load
 LOAD_VIEWS ?= $(HANDOFF)
 LOAD_LAYOUT ?= $(ROUTED_DEF)
 LOAD_SIGNOFF ?= build/signoff/$(DESIGN)
