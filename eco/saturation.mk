@@ -80,8 +80,14 @@ $(SAT_GDS): $(SAT_ROUTED_DEF) flow/gds.py
 	GDS_DEF=$< GDS_OUT=$@ CELL_GDS="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  klayout -zz -r flow/gds.py > $(SAT_FLOW)/logs/gds.log 2>&1 || { tail -20 $(SAT_FLOW)/logs/gds.log; exit 1; }
 
-sat-eco: $(SAT_ROUTED)
-	@cat $(SAT_FLOW)/reports/eco_sat/patch.rpt $(SAT_FLOW)/reports/eco_sat/eco.rpt $(SAT_FLOW)/reports/eco_sat/summary.rpt
+# What the ECO changed against the 1.0 layout: cells, fill, and the layers of every net whose wires
+# differ.
+SAT_CHANGES := $(SAT_FLOW)/reports/eco_sat/changes.rpt
+$(SAT_CHANGES): $(SAT_ROUTED_DEF) $(ROUTED_DEF) scripts/def_changes.py
+	python3 scripts/def_changes.py --before $(ROUTED_DEF) --after $(SAT_ROUTED_DEF) > $@
+
+sat-eco: $(SAT_ROUTED) $(SAT_CHANGES)
+	@cat $(SAT_FLOW)/reports/eco_sat/patch.rpt $(SAT_FLOW)/reports/eco_sat/eco.rpt $(SAT_FLOW)/reports/eco_sat/summary.rpt $(SAT_CHANGES)
 
 sat-gds: $(SAT_GDS)
 
@@ -91,8 +97,24 @@ sat-gds: $(SAT_GDS)
 SAT_EQUIV_NETLIST := $(SAT_FLOW)/eco_sat_equiv.v
 $(SAT_EQUIV_NETLIST): $(SAT_ROUTED) ;
 
-sat-equiv: $(SAT_EQUIV_NETLIST) $(SAT_NETLIST) $(SAT)/rtl.done
-	$(call run_equiv,$(SAT_FLOW)/equiv,$(SAT_EQUIV_NETLIST),$(SAT_FLOW)/synth/stages,$(SAT_RTL))
+EQUIV_FOLDER ?= $(SAT_FLOW)/equiv
+EQUIV_INPUT ?= $(SAT_EQUIV_NETLIST)
+sat-equiv-run: $(EQUIV_INPUT) $(SAT_NETLIST) $(SAT)/rtl.done
+	$(call run_equiv,$(EQUIV_FOLDER),$(EQUIV_INPUT),$(SAT_FLOW)/synth/stages,$(SAT_RTL))
+
+sat-equiv: $(SAT_EQUIV_NETLIST)
+	@$(MAKE) --no-print-directory sat-equiv-run
+
+# The broken copy holds the saturation flag (QN back to D, with the inversion that QN gives), and
+# the proof must fail on it.
+SAT_EQUIV_BAD := $(SAT_FLOW)/equiv_bad
+sat-equiv-bad: $(SAT_EQUIV_NETLIST) tests/cases/flag_held.py
+	@mkdir -p $(SAT_EQUIV_BAD)
+	python3 tests/cases/flag_held.py $(SAT_EQUIV_NETLIST) $(SAT_EQUIV_BAD)/netlist.v
+	@if $(MAKE) --no-print-directory sat-equiv-run EQUIV_FOLDER=$(SAT_EQUIV_BAD)/run EQUIV_INPUT=$(SAT_EQUIV_BAD)/netlist.v \
+	  > $(SAT_EQUIV_BAD)/make.log 2>&1; then echo "equivalence passed a held saturation flag"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(SAT_EQUIV_BAD)/run/equiv.log || { echo "equivalence failed for another cause"; tail -5 $(SAT_EQUIV_BAD)/make.log; exit 1; }
+	@grep -o 'Verdict: [A-Z-]*' $(SAT_EQUIV_BAD)/run/equiv.log | tail -1
 
 # SIGN-OFF OF VERSION 1.1
 # The ECO layout's own sign-off run, after its views are written and read back. make signoff runs it
@@ -100,13 +122,13 @@ sat-equiv: $(SAT_EQUIV_NETLIST) $(SAT_NETLIST) $(SAT)/rtl.done
 SAT_SIGNOFF_LOG := $(SAT_FLOW)/logs/signoff.log
 SAT_OWN_CHECK_TARGETS := sat-check-floorplan sat-check-floorplan-broken sat-check-clock-tree sat-check-clock-tree-bad \
   sat-check-vt sat-check-vt-bad sat-scan-shift sat-scan-shift-bad sat-xcheck sat-filter-compare sat-filter-compare-bad \
-  sat-bench-random sat-load-check sat-load-check-bad
+  sat-bench-random sat-equiv sat-equiv-bad sat-load-check sat-load-check-bad
 
 sat-signoff-run: $(SAT_GDS) $(SAT_NETLIST) $(SAT)/rtl.done $(SAT)/tb.done sat-handoff-check
 	signoff run signoff/$(DESIGN)_sat.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SAT_SIGNOFF_LOG) 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|OPEN)|^ +(fail|error) ' $(SAT_SIGNOFF_LOG); tail -1 $(SAT_SIGNOFF_LOG); exit $$status
 
-.PHONY: sat-sources sat-synth sat-eco sat-gds sat-equiv sat-signoff-run
+.PHONY: sat-sources sat-synth sat-eco sat-gds sat-equiv sat-equiv-run sat-equiv-bad sat-signoff-run
 
 signoff: sat-signoff-run $(SAT_OWN_CHECK_TARGETS)
 

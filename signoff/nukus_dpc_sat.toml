@@ -258,13 +258,23 @@ plusargs = [
   "+test=config +sram_rule",
   "+test=random +seed=2 +sram_rule",
   "+test=random +seed=3 +sram_rule",
+  "+test=sat_lanes +sram_rule",
+  "+test=sat_limits +sram_rule",
+  "+test=sat_gaps +sram_rule",
+  "+test=sat_step +sram_rule",
+  "+test=sat_flight +sram_rule",
+  "+test=sat_refresh +sram_rule",
+  "+test=sat_ring_reset +sram_rule",
+  "+test=sat_core_reset +sram_rule",
+  "+test=sat_off +sram_rule",
+  "+test=sat_take +sram_rule",
 ]
 
 # FROZEN
 # Every 1.0 cell keeps its master and place, with two kinds of exception. The thirteen registers of the
 # change join the clock tree as new sinks: the eight lane clamp registers, the sticky flag, the clear
 # request and its bit in the configuration bundle, and the flag's bits in the status hold and copy
-# words. The six gates that drove the read data register's bit 3 in 1.0 lost every load when its new
+# words. The nine gates that drove the read data register's bit 3 in 1.0 lost every load when its new
 # cone was built, and are removed as dead logic. Fill under new cells is taken out and put back.
 [frozen]
 start = "build/flow/eco.def"
@@ -276,9 +286,9 @@ except = [
   "u_ring.cfg_hold_q[47]$_DFF_P_",
   "u_ring.status_hold_q[27]$_DFF_P_",
   "u_ring.status_copy_q[27]$_SDFF_PP0_",
-  "_28500_", "_28502_", "_28503_", "_28504_", "_28505_", "_28506_",
+  "_28498_", "_28499_", "_28500_", "_28501_", "_28502_", "_28503_", "_28504_", "_28505_", "_28506_",
 ]
-reason = "the new registers are new clock sinks; _28500_ to _28506_ (but _28501_) are the dead 1.0 cone of u_ring.read_q[3], replaced by the new one"
+reason = "the thirteen new registers are new clock sinks; _28498_ to _28506_ are the 1.0 cone of u_ring.read_q[3], dead once its new cone drives it"
 
 # OWN TARGETS OF THE ECO
 [[goal]]
