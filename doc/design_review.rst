@@ -311,3 +311,55 @@ review. The findings and their fixes:
      - ``doc/layout.png`` now shows the cells coloured by unit, the SRAMs
        outlined and named and no signal routing, at about 130 KB.
      - ``make layout-picture``
+
+Review of the saturation status ECO
+-----------------------------------
+
+The plan of version 1.1, the saturation flag added as an ECO on the routed
+1.0 database, was reviewed against the requirements, the specification and
+the 1.0 RTL by reading only. Setup and hold on the new paths were not judged,
+since no routed database was read. Each finding was fixed in the plan before
+the RTL patch was written. The bench runs named below are those of the
+patched bench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The flag was qualified by the output-stage valid one edge late. With
+       ``tx_valid`` low in cycle c-1 and high in cycle c, a lane-0 sample of
+       32767 with a(0,0) = 511 clips, but ``valid_q[4]`` at the edge that sets
+       the flag still holds cycle c-1, so the flag stays 0 while ``dac_data``
+       shows 0x7FFF with ``dac_valid`` high. With ``tx_valid`` alternating no
+       clip ever sets it, and ``valid_q[4]`` exists only in lane 0.
+     - medium
+     - Each lane's ``sat_q`` is qualified by its own ``valid_q[3]``, the bit
+       that loads ``out_q`` on the same edge.
+     - ``sat_gaps``; ``sat-filter-compare`` at TAPS = 2, 3 and 4, and its
+       broken copy qualified by ``valid_q[4]``
+   * - E2
+     - Every configuration take cleared the flag. A clip followed within
+       about 30 ns by a write of ``STEP`` was erased before any status
+       refresh carried it, and a ring reset alone erased it too.
+     - medium
+     - A write-only ``CTRL.SAT_CLEAR`` rides in the bundle, and only a take
+       that carries it clears the flag. The bundles sent after a reset carry
+       no clear, and a clip on or after the take edge is kept.
+     - ``sat_step``, ``sat_ring_reset``, ``sat_take``, ``sat_flight``
+   * - E3
+     - The 1.0 floorplan check on the filled ECO layout reads a utilization
+       of about 0.93 and fails, and its slice test matched only indexed
+       register names, so a one-bit ``sat_q`` in the wrong lane passed.
+     - medium
+     - The check reads the ECO layout's DEF written before the fill goes
+       back. Its slice test covers every register under a lane, one-bit
+       registers included, and the ECO stage fixes the lane registers once
+       they are placed.
+     - ``sat-check-floorplan`` and its broken copy with lane 3's ``sat_q``
+       in lane 4's slice; run R09

@@ -189,9 +189,7 @@ register on the edge that takes a         on ``dac_data`` in the cycle after the
 ``SAT_CLEAR`` bundle
 ``SAT_CLEAR`` written while an earlier    The request waits and goes with the next bundle,
 bundle is in flight                       which clears the flag. The earlier bundle does not
-                                          clear it, unless it carried an earlier request. A
-                                          write in the ring cycle that launches the earlier
-                                          bundle is handled the same way.
+                                          clear it, unless it carried an earlier request.
 Ring reset after a clip                   Kept. The reset drops a request that has not been
                                           launched, and the bundle sent after it carries no
                                           clear. ``STATUS`` reads 0 until the first refresh,

@@ -76,7 +76,10 @@ stall and no back-pressure.
 The sample presented in cycle c is corrected with the coefficients that are
 active in cycle c (*Coefficient sets*). Until the first set is loaded after a
 core reset, and whenever ``CTRL.CORRECT_EN`` is 0, the filter coefficients are
-zero and y(n) = x(n).
+zero and y(n) = x(n). The core applies the ``CORRECT_EN`` of a configuration
+that it takes on the edge that ends cycle t to the samples presented from
+cycle t+3 on, so a configuration that changes ``CORRECT_EN`` shows its take
+edge on ``dac_data`` in cycle t+8.
 
 After a core reset the history holds zeros.
 
