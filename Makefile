@@ -8,7 +8,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 include tools/tools.mk
 
-.PHONY: all layout-picture congestion-map synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
+.PHONY: all layout-picture layout-picture-1.0 congestion-map synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -184,13 +184,13 @@ $(GDS): $(ROUTED_DEF) flow/gds.py
 
 gds: $(GDS)
 
-# The README's picture is the final layout with its cells coloured by unit, drawn from the DEF and
-# committed with this rule.
-doc/layout.png: $(ROUTED_DEF) flow/layout_picture.py
+# The layout with its cells coloured by unit, drawn from the DEF. The README's picture, the 1.1
+# layout, is committed from the rule of eco/saturation.mk; this one draws the 1.0 layout.
+$(BUILD)/layout_1.0.png: $(ROUTED_DEF) flow/layout_picture.py
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py > $(BUILD)/logs/layout_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
 
-layout-picture: doc/layout.png
+layout-picture-1.0: $(BUILD)/layout_1.0.png
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, Liberty and SPEF at SS and FF, and the constraints by mode, all from the

@@ -91,6 +91,13 @@ sat-eco: $(SAT_ROUTED) $(SAT_CHANGES)
 
 sat-gds: $(SAT_GDS)
 
+# The README's picture: the 1.1 layout with its cells coloured by unit, committed with this rule.
+doc/layout.png: $(SAT_ROUTED_DEF) flow/layout_picture.py
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py > $(SAT_FLOW)/logs/layout_picture.log 2>&1 \
+	  || { tail -20 $(SAT_FLOW)/logs/layout_picture.log; exit 1; }
+
+layout-picture: doc/layout.png
+
 # EQUIVALENCE
 # The ECO netlist against the patched RTL with scan_en held low, as make equiv proves the placed 1.0
 # netlist.

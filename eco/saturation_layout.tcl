@@ -7,8 +7,8 @@ set scan_net [[$block findBTerm $scan_enable] getNet]
 set row_step [expr {round($row_height * $dbu)}]
 
 # START
-# The 1.0 layout as it was signed off: every cell with its master, place and status, and every net
-# with its pins, so that the stage can tell afterwards what it changed.
+# The 1.0 layout as it was signed off: every cell with its master and place, and every net with its
+# pins, so that the stage can tell afterwards what it changed.
 proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
@@ -18,10 +18,8 @@ proc net_pins {net} {
 }
 
 set start_cells {}
-set start_status {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [cell_state $inst]
-  dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
 set start_pins {}
 foreach net [$block getNets] {

@@ -15,6 +15,13 @@ R05    395475d      sign-off (PASS)  +33.5    0       +10.0   1,370 / 1,438    0
 R06    d9204ab      sign-off         +32.5    0       +10.9   128 / 71         0      31,096  4,764 um2
 R07    db06fa3      sign-off (PASS)  +32.5    0       +10.9   128 / 71         0      31,096  4,764 um2
 R08    25b9900      sign-off (PASS)  +32.5    0       +10.9   128 / 71         0      31,096  4,764 um2
+R09    b877efb      1.1 ECO,         +32.5    0       +11.0   not reported     0      31,191  4,775 um2
+                    sign-off (equiv
+                    undecided)
+R10    6ad51cd      1.0 sign-off     +32.5    0       +10.9   128 / 71         0      31,096  4,764 um2
+                    (PASS)
+R10    6ad51cd      1.1 sign-off     +32.5    0       +11.0   not reported     0      31,191  4,775 um2
+                    (OPEN: equiv)
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -27,3 +34,7 @@ R02 and R03 kept no global route log, and R04 only its first figure (n.k.,
 not kept). DRC counts markers beyond those of a stock block. Cells are placed cells without taps and fill, and cell area is
 theirs. R06 reached every sign-off check but ``record``, whose figures it
 moved (record R06).
+The ECO of runs R09 and R10 starts from the routed 1.0 database and routes
+only the nets that it changes, with an incremental global route that reports
+no overflow figure. In R10 both versions were rebuilt by one ``make -k
+signoff`` from a clean checkout, 1.0 first.
