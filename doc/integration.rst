@@ -5,15 +5,20 @@ Nukus-DPC integration notes
 1.1 GHz. These notes give chip integration what it needs beyond the views:
 where the pins are, what the top must balance and drive, the resets, scan,
 the supplies and the routing keep-outs. Figures name the run that measured
-them. Run R07, on commit db06fa3, is the release run.
+them. Run R07, on commit db06fa3, is the release run of version 1.0, and run
+R10, on commit 6ad51cd, that of version 1.1. Version 1.1 adds a status flag
+as an ECO on the 1.0 layout, with the same pins, outline, supplies and
+clocks, so everything below holds for both versions unless a figure says
+otherwise.
 
 Views
 -----
 
-``make handoff`` writes the views from the routed and signed-off database
-under ``build/handoff/``. Each is written in a session of its own, so each
-Liberty file holds one corner, and ``views.done`` records the layout that
-they came from.
+``make handoff`` writes the views of version 1.1 from the ECO database under
+``build/sat/handoff/``, and ``make handoff-1.0`` those of version 1.0 from the
+routed and signed-off 1.0 database under ``build/handoff/``. Each is written
+in a session of its own, so each Liberty file holds one corner, and
+``views.done`` records the layout that they came from.
 
 ============================  =====================================================
 View                          Content

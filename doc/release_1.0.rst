@@ -11,8 +11,10 @@ release commit is 25b9900, on which both passed again (run R08).
 Views
 -----
 
-``make handoff`` writes them under ``build/handoff/`` from the routed
-database. The integration notes describe each one and how the top uses it.
+``make handoff-1.0`` writes them under ``build/handoff/`` from the routed
+database (``make handoff`` wrote them until version 1.1, which took that
+target over). The integration notes describe each one and how the top uses
+it.
 
 * GDS, top cell ``nukus_dpc``, with the SRAMs as abstracts
 * LEF abstract with the M9 supply pins
@@ -75,6 +77,11 @@ From a clean checkout, with the tools that ``tools/README.rst`` lists and the
 
     make -k signoff                      # GDS, every view, sign-off and own checks
     signoff run signoff/nukus_dpc.toml --release
-    make handoff                         # the views alone, under build/handoff/
+    make handoff-1.0                     # the views alone, under build/handoff/
 
-The flow takes about 10 minutes on 8 threads and the sign-off about 10 more.
+Since version 1.1, ``make signoff`` goes on to the 1.1 ECO after the 1.0
+checks. The 1.0 part, from synthesis to the last own check, took 22 minutes
+on a machine of 15 cores in run R10: under one for the flow, 10 for the
+sign-off and 11 for the own checks. An earlier edition of this note gave
+about 10 minutes for the flow and 10 for the sign-off, and left the own
+checks out.
