@@ -36,7 +36,8 @@ The release bars on the same build, where nothing may be open:
 
 The one open item is the sign-off's equivalence of the ECO netlist with the
 synthesis of the patched RTL, which leaves 102 product registers undecided
-and stands in ``signoff/pending`` with its reason, a limit of the command.
+(17 bits of each of the six products fed over the history wrap from lanes 5
+to 7; run R11 found the same on a second try) and stands in ``signoff/pending`` with its reason, a limit of the command.
 Every other release bar of 1.1 passes, the mutants among them. The project's own
 equivalence check proves the ECO netlist equal to the patched RTL in its
 place (``make sat-equiv``), and the sign-off's ``rtl`` check passes. Every

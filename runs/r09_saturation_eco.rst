@@ -91,8 +91,8 @@ What failed on the way
 * The sign-off's equivalence check of the ECO netlist against the synthesis
   of the patched RTL left 325 product registers undecided: that synthesis
   had built every multiplier anew. Built like the released netlist (53 of 61
-  operators kept), 102 remain, all in four 12 x 10 multipliers of lanes 0 to
-  2. Trial syntheses showed that any change of the ring's read path gives
+  operators kept), 102 remain, all in six 12 x 10 multipliers of lanes 0 to
+  2 (this record first said four; run R11 counted them). Trial syntheses showed that any change of the ring's read path gives
   those multipliers another form, while the lane, configuration and status
   changes alone keep all 61. The item stands in ``signoff/pending`` with its
   reason, and ``make sat-equiv`` proves the ECO netlist equal to the patched
