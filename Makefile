@@ -14,6 +14,8 @@ include tools/tools.mk
 all: place
 
 # PLATFORM
+# The kit's platform lies in the flow scripts' folder, which the machine names in FLOW_HOME.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := LVT SLVT
@@ -32,6 +34,21 @@ export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFO
 export MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 export RTL_FILES := $(RTL)
 export FLOW_SDC := constraints/func.sdc
+
+# Every kit file that the flow and the checks read must be there before anything runs. The broken case
+# names a platform folder that does not exist, and the check must fail on it.
+KIT_FILES = $(SLOW_LIBS) $(call corner_libs,FF) $(call corner_libs,TT) $(CELL_LEFS) $(MACRO_LEFS) \
+  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
+.PHONY: kit-check kit-check-bad
+kit-check:
+	@missing=0; for file in $(KIT_FILES); do test -f $$file || { echo "missing kit file: $$file"; missing=1; }; done; \
+	  test $$missing -eq 0 && echo "kit: $(words $(KIT_FILES)) files under $(PLATFORM_DIR)"
+
+kit-check-bad:
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory kit-check FLOW_HOME=$(BUILD)/no_flow_home > $(BUILD)/kit_check_bad.log 2>&1; then \
+	  echo "the kit check passed a missing platform"; exit 1; fi
+	@grep -m1 '^missing kit file' $(BUILD)/kit_check_bad.log
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or its words change, so stages follow
@@ -257,7 +274,7 @@ sat-handoff-check:
 SIGNOFF_FLAGS ?=
 OWN_CHECK_TARGETS ?= check-floorplan check-floorplan-broken check-clock-tree check-clock-tree-bad check-vt check-vt-bad \
   scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad bench-random \
-  load-check load-check-bad
+  load-check load-check-bad congestion-final congestion-final-bad
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 signoff-run: $(GDS) $(NETLIST) handoff-check
@@ -338,7 +355,7 @@ sram-enable-bad: $(VERIFY)/bench_sram.f
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them. The 1.1 steps check the patched RTL and bench; its
 # layout needs the routed 1.0 database, so only make signoff builds and checks it.
-CI_STEPS := bench bench-four-state sram-enable-bad filter-compare filter-compare-bad bench-random xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken early \
+CI_STEPS := kit-check-bad bench bench-four-state sram-enable-bad filter-compare filter-compare-bad bench-random xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken early \
   sat-bench sat-bench-four-state sat-take-bad sat-filter-compare sat-filter-compare-bad sat-xcheck
 
 ci:

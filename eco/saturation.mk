@@ -129,7 +129,7 @@ sat-equiv-bad: $(SAT_EQUIV_NETLIST) tests/cases/flag_held.py
 SAT_SIGNOFF_LOG := $(SAT_FLOW)/logs/signoff.log
 SAT_OWN_CHECK_TARGETS := sat-check-floorplan sat-check-floorplan-broken sat-check-clock-tree sat-check-clock-tree-bad \
   sat-check-vt sat-check-vt-bad sat-scan-shift sat-scan-shift-bad sat-xcheck sat-filter-compare sat-filter-compare-bad sat-take-bad \
-  sat-bench-random sat-equiv sat-equiv-bad sat-load-check sat-load-check-bad
+  sat-bench-random sat-equiv sat-equiv-bad sat-load-check sat-load-check-bad sat-congestion-final
 
 sat-signoff-run: $(SAT_GDS) $(SAT_NETLIST) $(SAT)/rtl.done $(SAT)/tb.done sat-handoff-check
 	signoff run signoff/$(DESIGN)_sat.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SAT_SIGNOFF_LOG) 2>&1; status=$$?; \

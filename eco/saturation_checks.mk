@@ -30,12 +30,13 @@ sat-check-floorplan-broken: $(SAT_BROKEN_DEF)
 
 # CHECKS OF THE 1.0 RULES
 # The clock tree and threshold voltage checks read the final DEF, the scan shift the final netlist,
-# and the load check the 1.1 views against the 1.1 sign-off, which must have read the same DEF.
+# the load check the 1.1 views against the 1.1 sign-off, which must have read the same DEF, and the
+# overflow measure the ECO database.
 SAT_CHECK_VARIABLES = CHECK_LAYOUT=$(SAT_ROUTED_DEF) CHECK_NETLIST=$(SAT_FINAL_NETLIST) OWN_CHECKS=$(SAT_CHECKS) \
   $(SAT_HANDOFF_VARIABLES) LOAD_VIEWS=$(SAT_HANDOFF) LOAD_LAYOUT=$(SAT_ROUTED_DEF) LOAD_SIGNOFF=$(SAT_SIGNOFF) \
-  LOAD_CHECKS=$(SAT_CHECKS)/load
+  LOAD_CHECKS=$(SAT_CHECKS)/load CONGESTION_DB=$(SAT_ROUTED)
 SAT_RULE_CHECKS := sat-check-clock-tree sat-check-clock-tree-bad sat-check-vt sat-check-vt-bad sat-scan-shift sat-scan-shift-bad \
-  sat-load-check sat-load-check-bad
+  sat-load-check sat-load-check-bad sat-congestion-final
 .PHONY: $(SAT_RULE_CHECKS)
 
 $(SAT_RULE_CHECKS): sat-%:

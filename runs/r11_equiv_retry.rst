@@ -1,5 +1,8 @@
-R11 The open equivalence item of 1.1, tried again
-=================================================
+R11 The open equivalence item of 1.1, tried again, and the overflow of both final layouts
+=========================================================================================
+
+Equivalence
+-----------
 
 Two runs of the sign-off's ``equiv`` check alone, each with 4 cores and an
 output folder of its own, on the build of run R10 (the ECO DEF and the
@@ -35,5 +38,29 @@ What the runs showed:
   sat-equiv`` still stands in for it, and the ``rtl`` check of the same
   netlist passed in R10.
 
-Not run: the other sign-off checks, the own checks and the flow, since
-nothing that they read changed.
+Global route overflow of the final layouts
+------------------------------------------
+
+The late repairs of 1.0 and the ECO of 1.1 route incrementally, which reports
+no overflow figure, so runs R07 to R10 gave none for the final placements.
+``make congestion-final`` and ``make sat-congestion-final`` read each final
+database (the same SHA-256 as R10's clean build) in a session that writes
+nothing, remove its wires and its old congestion markers, route every
+net, clocks too, globally again with the flow's layers and layer adjustment, and add up the
+tracks over the adjusted capacity in the router's markers. At 8 threads, and
+the same at 4::
+
+    1.0  MEASURED global route overflow: 122 tracks over the adjusted capacity in 99 congestion markers (34488 nets routed again)
+    1.1  MEASURED global route overflow: 115 tracks over the adjusted capacity in 93 congestion markers (34583 nets routed again)
+    bad  ERROR the layout holds no routed wires, so it is no final layout: build/flow/cts.odb
+
+By this measure the ECO did not add congestion: the 1.1 placement overflows by
+7 tracks less than the 1.0 one. The same script on the database before
+routing (``build/flow/cts.odb``, with a trial copy of the script that has no
+wires check) gave 119 tracks, close to the 128 of the flow's own first global route, whose
+session had also read the constraints. Neither final placement meets the
+limit of no overflow; the detailed router left both without a violation
+(R10).
+
+Not run: the other sign-off checks, the own checks but these three targets, and the
+flow, since nothing that they read changed.

@@ -22,9 +22,11 @@ R10    6ad51cd      1.0 sign-off     +32.5    0       +10.9   128 / 71         0
                     (PASS)
 R10    6ad51cd      1.1 sign-off     +32.5    0       +11.0   not reported     0      31,191  4,775 um2
                     (OPEN: equiv)
-R11    6ad51cd      1.1 equiv only   n/a      n/a     n/a     n/a              n/a    31,191  4,775 um2
-                    (OPEN, same
-                    102 points)
+R11    6ad51cd      1.1 equiv only   n/a      n/a     n/a     122 / 115        n/a    31,191  4,775 um2
+                    (OPEN, same                               (fresh route of
+                    102 points);                              the final
+                    overflow of                               placements,
+                    final layouts                             1.0 / 1.1)
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -41,4 +43,6 @@ The ECO of runs R09 and R10 starts from the routed 1.0 database and routes
 only the nets that it changes, with an incremental global route that reports
 no overflow figure. In R10 both versions were rebuilt by one ``make -k
 signoff`` from a clean checkout, 1.0 first. R11 ran only the equivalence
-check of 1.1 again, on R10's build.
+check of 1.1 again, on R10's build, and measured the overflow of both final
+placements by a fresh global route (``make congestion-final``, ``make
+sat-congestion-final``), which its GR column gives as 1.0 / 1.1.

@@ -1,4 +1,4 @@
-.PHONY: check-clock-tree check-clock-tree-bad check-vt check-vt-bad scan-shift scan-shift-bad xcheck xcheck-bad
+.PHONY: check-clock-tree check-clock-tree-bad check-vt check-vt-bad scan-shift scan-shift-bad xcheck xcheck-bad congestion-final congestion-final-bad
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 CLOCK_INSERTION_LIMIT_PS := 350
@@ -120,3 +120,24 @@ xcheck-bad: $(RTL) $(CHECK_MODELS) tests/xcheck_tb.sv tests/cases/reset_sync_ope
 	@if ( $(call xcheck,$(BAD_CHECKS)/reset_sync_open,rtl/dpc_reset_sync.sv=tests/cases/reset_sync_open.sv) ) > /dev/null; then \
 	  echo "the unknown-output check passed a design without reset"; exit 1; fi
 	@grep -E '^(FAIL|unknown)' $(BAD_CHECKS)/reset_sync_open.log
+
+# GLOBAL ROUTE OVERFLOW OF THE FINAL LAYOUT
+# The router's incremental routes of the late repairs and of an ECO report no overflow, so the final
+# placement is routed globally again in a scratch session and its overflow is measured. It is a
+# figure, not a pass: the target fails only where the measure cannot be taken. The broken input is
+# the layout before routing, which holds no wires, and the measure must refuse it.
+CONGESTION_DB ?= $(ROUTED)
+congestion = CONGESTION_DB=$(1) CONGESTION_OUT=$(2).txt $(LAYOUT) -log $(2).log flow/congestion_final.tcl > /dev/null 2>&1
+
+congestion-final: $(CONGESTION_DB) flow/congestion_final.tcl
+	@mkdir -p $(OWN_CHECKS)
+	@$(call congestion,$<,$(OWN_CHECKS)/congestion_final); status=$$?; \
+	  grep -E '^(MEASURED|ERROR)' $(OWN_CHECKS)/congestion_final.log || tail -5 $(OWN_CHECKS)/congestion_final.log; exit $$status
+
+congestion-final-bad: $(call stage_db,cts) flow/congestion_final.tcl
+	@mkdir -p $(BAD_CHECKS)
+	@if $(call congestion,$<,$(BAD_CHECKS)/congestion_unrouted); then \
+	  echo "the overflow measure took a layout without routed wires"; exit 1; fi
+	@grep -q '^ERROR the layout holds no routed wires' $(BAD_CHECKS)/congestion_unrouted.log \
+	  || { echo "the overflow measure failed for another cause"; tail -5 $(BAD_CHECKS)/congestion_unrouted.log; exit 1; }
+	@grep '^ERROR' $(BAD_CHECKS)/congestion_unrouted.log
