@@ -94,6 +94,9 @@ Misses and estimates
   (README, open points).
 * Of the hold buffers, most pad 1.0 registers whose clock leaf was routed
   again to reach a new register.
+* A fresh global route of the final 1.1 placement overflows by 115 tracks
+  over the adjusted capacity, against 122 for 1.0 (run R11); the limit is
+  none, and the detailed router left both without a violation.
 * The open points of 1.0 stand: the global route overflow on the lane band,
   mutant 99, SRAM figures from typical-only views, the SRAMs as black boxes
   in DRC and LVS, and the planned 50,000 cells not reached at TAPS = 4.
