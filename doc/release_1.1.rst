@@ -34,10 +34,17 @@ The release bars on the same build, where nothing may be open:
     signoff run signoff/nukus_dpc_sat.toml --release
     SIGNOFF FAIL nukus_dpc_sat (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
 
+``make -k signoff`` on a clean checkout of commit ec35355 (run R12, without
+``--record``) read the same inputs and ended with the same verdicts, at 29
+passed for each configuration.
+
 The one open item is the sign-off's equivalence of the ECO netlist with the
 synthesis of the patched RTL, which leaves 102 product registers undecided
 (17 bits of each of the six products fed over the history wrap from lanes 5
-to 7; run R11 found the same on a second try) and stands in ``signoff/pending`` with its reason, a limit of the command.
+to 7). The check's solver stops at its time-out with these points open: ten
+minutes by default (R10 to R12), and an hour with six times the time-out
+(run R13). The item stands in ``signoff/pending`` with its reason, a limit of
+the command.
 Every other release bar of 1.1 passes, the mutants among them. The project's own
 equivalence check proves the ECO netlist equal to the patched RTL in its
 place (``make sat-equiv``), and the sign-off's ``rtl`` check passes. Every
@@ -84,6 +91,14 @@ On a machine of 15 cores, run R10 took 53 minutes in all. Version 1.0 took
 sign-off and 11 for its own checks. Version 1.1 took 31: under a minute for
 its two syntheses, the ECO stage, GDS and views, 20 for its sign-off and 10
 for its own checks. CI ran on a second clone during the first 19 minutes.
+
+Run R12, on the same machine of 15 cores, took 56 minutes in all. Version
+1.0 took 21.5 of them: 1.5 for synthesis, layout, GDS and views, 9 for its
+sign-off and 11 for its own checks. Version 1.1 took 34: 1 for its two
+syntheses, the ECO stage, GDS and views, 22 for its sign-off and 11 for its
+own checks. Most of the 1.1 sign-off's time is the ``equiv`` check, which
+ends only when its solver reaches its time-out; a trial of that check alone
+ran on one core beside it.
 
 Misses and estimates
 --------------------

@@ -27,6 +27,14 @@ R11    6ad51cd      1.1 equiv only   n/a      n/a     n/a     122 / 115        n
                     102 points);                              the final
                     overflow of                               placements,
                     final layouts                             1.0 / 1.1)
+R12    ec35355      1.0 sign-off     +32.5    0       +10.9   122 (final       0      31,096  4,764 um2
+                    (PASS)                                    placement)
+R12    ec35355      1.1 sign-off     +32.5    0       +11.0   115 (final       0      31,191  4,775 um2
+                    (OPEN: equiv)                             placement)
+R13    6ad51cd      1.1 equiv only,  n/a      n/a     n/a     n/a              n/a    31,191  4,775 um2
+                    patience = 6
+                    (OPEN at its
+                    time-out)
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -46,3 +54,6 @@ signoff`` from a clean checkout, 1.0 first. R11 ran only the equivalence
 check of 1.1 again, on R10's build, and measured the overflow of both final
 placements by a fresh global route (``make congestion-final``, ``make
 sat-congestion-final``), which its GR column gives as 1.0 / 1.1.
+R12 rebuilt both versions from a clean checkout again, with those overflow
+targets in ``make signoff``; its GR column is theirs. R13 ran the
+equivalence check of 1.1 alone on R10's build with six times the time-outs.
