@@ -41,9 +41,10 @@ passed for each configuration.
 The one open item is the sign-off's equivalence of the ECO netlist with the
 synthesis of the patched RTL, which leaves 102 product registers undecided
 (17 bits of each of the six products fed over the history wrap from lanes 5
-to 7). The check's solver stops at its time-out with these points open: ten
-minutes by default (R10 to R12), and an hour with six times the time-out
-(run R13). The item stands in ``signoff/pending`` with its reason, a limit of
+to 7). The check's solver stops at its ten-minute time-out with these points open
+(R10 to R12). Given four hours (run R13) it ended by itself after an hour,
+proved 42 of the points and left 60 open at its conflict limit, so a longer
+time-out does not close the item. The item stands in ``signoff/pending`` with its reason, a limit of
 the command.
 Every other release bar of 1.1 passes, the mutants among them. The project's own
 equivalence check proves the ECO netlist equal to the patched RTL in its

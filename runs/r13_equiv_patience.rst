@@ -39,14 +39,36 @@ R12 ran beside it.
 The solver ran at one full core for the whole hour and was stopped at the
 time-out again, six times the default, with the same 102 points open.
 
+A second run, the same but with ``patience = 24`` (four hours) and its own
+output folder ``build/try/out_patience24``, started at 16:32 and used that
+room:
+
+::
+
+    16:33:16  the solver run with 50,000 conflicts starts
+    17:32:07  it ends by itself after 58 min 51 s (its log: "# DONE"), and points.txt is written
+    OPEN  equiv        5 of 6 items passed, 3572 s
+            error registers: 60 of 5492 registers' next states are undecided: u_filter.g_lane[0].u_lane.prod_q[30], ...
+    SIGNOFF PARTIAL nukus_dpc_sat (not signed off): 0 passed; open: equiv; ...
+
+So the first run missed the end of the solver by about a minute. Given the
+time, the solver proved 42 of the 102 points and found no difference; the
+other 60 it left open at its conflict limit. They are ten bits of each of
+the six products, ``prod_q`` bits 30 to 39, 52 to 61 and 74 to 83 in lane
+0, bits 52 to 61 and 74 to 83 in lane 1 and bits 74 to 83 in lane 2: the
+upper bits of each product. The check ended with that solver run, which had
+not stopped at a time-out, so more time alone did not decide them.
+
 What it decided
 ---------------
 
-* The reason in ``signoff/pending`` is corrected: the points are undecided
-  because the check's solver does not finish on the six differently built
-  multipliers within its time-out, and six times that time-out did not
-  change it.
-* ``patience`` is not set in the committed configuration. At six it would
-  add an hour to every run of ``make signoff`` without deciding the item.
+* The reason in ``signoff/pending`` is corrected: with its default time-outs
+  the check's solver stops at ten minutes with 102 points open; given four
+  hours it ends by itself after an hour and still leaves 60 open at its
+  conflict limit. Both ways the command does not decide the six differently
+  built multipliers equal.
+* ``patience`` is not set in the committed configuration. Any value that
+  lets the solver finish adds an hour to every run of ``make signoff``, and
+  the item stays open.
 * The item stays open as a limit of the command, and ``make sat-equiv``
   still stands in for it.

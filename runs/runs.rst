@@ -35,6 +35,11 @@ R13    6ad51cd      1.1 equiv only,  n/a      n/a     n/a     n/a              n
                     patience = 6
                     (OPEN at its
                     time-out)
+R13    6ad51cd      1.1 equiv only,  n/a      n/a     n/a     n/a              n/a    31,191  4,775 um2
+                    patience = 24
+                    (OPEN: 60 left
+                    at the
+                    conflict limit)
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -56,4 +61,5 @@ placements by a fresh global route (``make congestion-final``, ``make
 sat-congestion-final``), which its GR column gives as 1.0 / 1.1.
 R12 rebuilt both versions from a clean checkout again, with those overflow
 targets in ``make signoff``; its GR column is theirs. R13 ran the
-equivalence check of 1.1 alone on R10's build with six times the time-outs.
+equivalence check of 1.1 alone on R10's build with six and with 24 times
+the time-outs.
