@@ -48,6 +48,35 @@ $(SAT_NETLIST): $(STAMPS)/sat_synth.sha
 
 sat-synth: $(SAT_NETLIST)
 
+# INCREMENTAL SYNTHESIS OF THE PATCHED RTL
+# Even built like the released RTL, the full synthesis gives six multipliers that the change does not
+# touch another form (tools/README.rst), and the sign-off's equivalence check could not prove the ECO
+# netlist's released multipliers equal to them (runs R10 to R13). The sign-off's reference is
+# therefore the incremental synthesis: the released synthesis netlist with the same functional patch
+# applied as the layout gets, so that every cell outside the change keeps its released form and the
+# change's cones come from the full synthesis. The patch script reads the result back and checks
+# every register, clock gate and macro input against the full synthesis.
+SAT_SYNTH_REF := $(SAT_FLOW)/synth_incremental/$(DESIGN).v
+SAT_SYNTH_REF_REPORT := $(SAT_FLOW)/reports/synth_incremental/patch.rpt
+$(SAT_SYNTH_REF): $(NETLIST) $(SAT_NETLIST) scripts/eco_patch.py
+	@mkdir -p $(dir $@) $(dir $(SAT_SYNTH_REF_REPORT))
+	python3 scripts/eco_patch.py --old $(NETLIST) --new $(SAT_NETLIST) --libs $(SLOW_LIBS) \
+	  --verilog $@.tmp --report $(SAT_SYNTH_REF_REPORT) || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+sat-synth-incremental: $(SAT_SYNTH_REF)
+
+# The broken copy holds the saturation flag, and the read-back check must fail on it.
+SAT_SYNTH_REF_BAD := $(SAT_FLOW)/synth_incremental_bad
+sat-synth-incremental-bad: $(SAT_SYNTH_REF) tests/cases/flag_held.py
+	@mkdir -p $(SAT_SYNTH_REF_BAD)
+	python3 tests/cases/flag_held.py $(SAT_SYNTH_REF) $(SAT_SYNTH_REF_BAD)/netlist.v
+	@if python3 scripts/eco_patch.py --old $(NETLIST) --new $(SAT_NETLIST) --libs $(SLOW_LIBS) \
+	  --check-verilog $(SAT_SYNTH_REF_BAD)/netlist.v --report $(SAT_SYNTH_REF_BAD)/patch.rpt > $(SAT_SYNTH_REF_BAD)/check.log 2>&1; \
+	  then echo "the read-back check passed a held saturation flag"; exit 1; fi
+	@grep -q 'mismatch: u_ring.saturated_q' $(SAT_SYNTH_REF_BAD)/check.log || { echo "the read-back check failed for another cause"; tail -5 $(SAT_SYNTH_REF_BAD)/check.log; exit 1; }
+	@grep 'mismatch\|when read back' $(SAT_SYNTH_REF_BAD)/check.log
+
 # FUNCTIONAL PATCH
 # The new registers and changed inputs, with the fan-in cones that the routed 1.0 netlist lacks, as
 # edits for the ECO stage.
@@ -127,15 +156,15 @@ sat-equiv-bad: $(SAT_EQUIV_NETLIST) tests/cases/flag_held.py
 # The ECO layout's own sign-off run, after its views are written and read back. make signoff runs it
 # after the 1.0 run, then the own checks of 1.1.
 SAT_SIGNOFF_LOG := $(SAT_FLOW)/logs/signoff.log
-SAT_OWN_CHECK_TARGETS := sat-check-floorplan sat-check-floorplan-broken sat-check-clock-tree sat-check-clock-tree-bad \
+SAT_OWN_CHECK_TARGETS := sat-synth-incremental-bad sat-check-floorplan sat-check-floorplan-broken sat-check-clock-tree sat-check-clock-tree-bad \
   sat-check-vt sat-check-vt-bad sat-scan-shift sat-scan-shift-bad sat-xcheck sat-filter-compare sat-filter-compare-bad sat-take-bad \
   sat-bench-random sat-equiv sat-equiv-bad sat-load-check sat-load-check-bad sat-congestion-final
 
-sat-signoff-run: $(SAT_GDS) $(SAT_NETLIST) $(SAT)/rtl.done $(SAT)/tb.done sat-handoff-check
+sat-signoff-run: $(SAT_GDS) $(SAT_SYNTH_REF) $(SAT)/rtl.done $(SAT)/tb.done sat-handoff-check
 	signoff run signoff/$(DESIGN)_sat.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SAT_SIGNOFF_LOG) 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|OPEN)|^ +(fail|error) ' $(SAT_SIGNOFF_LOG); tail -1 $(SAT_SIGNOFF_LOG); exit $$status
 
-.PHONY: sat-sources sat-synth sat-eco sat-gds sat-equiv sat-equiv-run sat-equiv-bad sat-signoff-run
+.PHONY: sat-sources sat-synth sat-synth-incremental sat-synth-incremental-bad sat-eco sat-gds sat-equiv sat-equiv-run sat-equiv-bad sat-signoff-run
 
 signoff: sat-signoff-run $(SAT_OWN_CHECK_TARGETS)
 

@@ -2,10 +2,12 @@ include = "signoff/nukus_dpc.limits.toml"
 name = "nukus_dpc_sat"
 design = "eco/design.json"
 
-# Version 1.1 is an ECO on the routed 1.0 layout. The synthesis of the patched RTL is the reference for
-# equivalence, and the ECO stage's layout is judged.
+# Version 1.1 is an ECO on the routed 1.0 layout, and the ECO stage's layout is judged. The reference
+# for equivalence is the incremental synthesis of the patched RTL: the released synthesis netlist with
+# the functional patch applied, whose cones come from the full synthesis of the patched RTL (the rule
+# of build/sat/flow/synth_incremental in eco/saturation.mk says why).
 [files]
-synth = "build/sat/flow/synth/nukus_dpc.v"
+synth = "build/sat/flow/synth_incremental/nukus_dpc.v"
 def = "build/sat/flow/eco_sat.def"
 gds = "build/sat/flow/nukus_dpc.gds"
 

@@ -2,11 +2,11 @@ import re
 import sys
 from pathlib import Path
 
-# The saturation flag's register takes its own output as its next state, so it holds whatever it
-# holds and no clip can set it.
+# The saturation flag's register (a scan flop after layout, a plain one in synthesis) takes its own
+# output as its next state, so it holds whatever it holds and no clip can set it.
 source, target = sys.argv[1:3]
 text = Path(source).read_text()
-flop = re.search(r"^\s*SDFHx\d_ASAP7_75t_\w+\s+\\u_ring\.saturated_q\S*\s*\(.*?\);", text, flags=re.M | re.S)
+flop = re.search(r"^\s*(?:SDFHx\d|DFFHQNx\d)_ASAP7_75t_\w+\s+\\u_ring\.saturated_q\S*\s*\(.*?\);", text, flags=re.M | re.S)
 if not flop:
     sys.exit("no saturated_q register in " + source)
 output = re.search(r"\.QN\(([^)]*)\)", flop.group(0))
