@@ -353,10 +353,11 @@ sram-enable-bad: $(VERIFY)/bench_sram.f
 	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/sram.log
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the summary counts them. The 1.1 steps check the patched RTL and bench; its
+# Every step runs, and the summary counts them. The 1.1 steps check the patched RTL and bench and
+# build its incremental synthesis, with the broken case of its read-back check; its
 # layout needs the routed 1.0 database, so only make signoff builds and checks it.
 CI_STEPS := kit-check-bad bench bench-four-state sram-enable-bad filter-compare filter-compare-bad bench-random xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken early \
-  sat-bench sat-bench-four-state sat-take-bad sat-filter-compare sat-filter-compare-bad sat-xcheck
+  sat-bench sat-bench-four-state sat-take-bad sat-filter-compare sat-filter-compare-bad sat-xcheck sat-synth-incremental sat-synth-incremental-bad
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
