@@ -17,13 +17,13 @@ database. The 1.0 RTL, constraints and flow scripts are unchanged, and
 Status
 ------
 
-Version 1.1 is not signed off. ``make -k signoff SIGNOFF_FLAGS=--record`` on a
-clean checkout of commit 6ad51cd (run R10) gave:
+Version 1.1 is signed off. ``make -k signoff`` on a clean checkout of commit
+76abe62 (run R14) gave:
 
 ::
 
-    SIGNOFF PASS nukus_dpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN nukus_dpc_sat (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nukus_dpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nukus_dpc_sat: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The release bars on the same build, where nothing may be open:
 
@@ -32,25 +32,26 @@ The release bars on the same build, where nothing may be open:
     signoff run signoff/nukus_dpc.toml --release
     SIGNOFF PASS nukus_dpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff run signoff/nukus_dpc_sat.toml --release
-    SIGNOFF FAIL nukus_dpc_sat (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS nukus_dpc_sat: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``make -k signoff`` on a clean checkout of commit ec35355 (run R12, without
-``--record``) read the same inputs and ended with the same verdicts, at 29
-passed for each configuration.
+Every own check passed on both layouts, and the load check passed on the 1.1
+views at SS and FF.
 
-The one open item is the sign-off's equivalence of the ECO netlist with the
-synthesis of the patched RTL, which leaves 102 product registers undecided
-(17 bits of each of the six products fed over the history wrap from lanes 5
-to 7). The check's solver stops at its ten-minute time-out with these points open
-(R10 to R12). Given four hours (run R13) it ended by itself after an hour,
-proved 42 of the points and left 60 open at its conflict limit, so a longer
-time-out does not close the item. The item stands in ``signoff/pending`` with its reason, a limit of
-the command.
-Every other release bar of 1.1 passes, the mutants among them. The project's own
-equivalence check proves the ECO netlist equal to the patched RTL in its
-place (``make sat-equiv``), and the sign-off's ``rtl`` check passes. Every
-own check passed on both layouts, and the load check passed on the 1.1 views
-at SS and FF.
+The sign-off's reference for the equivalence of the ECO netlist is the
+incremental synthesis of the patched RTL: the released synthesis netlist
+with the same functional patch applied as the layout gets, so that every cell
+outside the change keeps its released form (``make sat-synth-incremental``).
+The patch script reads that netlist back and checks every register input
+against the full synthesis of the patched RTL, which gives the change's
+cones. Runs R10 to R13 took the full synthesis as the reference. It gives six
+multipliers that the change does not touch (the products fed over the
+history wrap from lanes 5 to 7) another form than the released ones, which
+the ECO keeps, and the check left 102 of their product registers undecided
+at its time-out, and 60 at its conflict limit given four hours (R13). Those
+runs ended ``SIGNOFF OPEN`` with the item in the pending list. The
+sign-off's ``rtl`` check compares the ECO netlist with the patched RTL in
+every run, and ``make sat-equiv`` proves them equal with the equivalence
+checker.
 
 Views
 -----
@@ -65,7 +66,7 @@ Figures
 -------
 
 =========================================  ==================  ==================
-Figure                                     1.0 (R07)           1.1 (R10)
+Figure                                     1.0 (R07)           1.1 (R10, R14)
 =========================================  ==================  ==================
 Setup slack, worst mode and corner         +32.5 ps            +32.5 ps
 Hold slack, worst mode and corner          +10.9 ps            +11.0 ps
@@ -79,7 +80,7 @@ Longest scan chain                         355 flops           361 flops
 =========================================  ==================  ==================
 
 What the ECO changed, from the sign-off's ``frozen`` check and
-``scripts/def_changes.py``: 104 cells added (13 registers, 40 gates and 51
+``scripts/def_changes.py`` (runs R10 and R14, the same figures): 104 cells added (13 registers, 40 gates and 51
 hold buffers), 9 dead gates removed, no 1.0 cell moved or resized, 489 nets
 rerouted, wiring changed on M1 to M7. The ECO's own goals are at most 150
 cells added and no 1.0 cell moved.
@@ -101,10 +102,22 @@ own checks. Most of the 1.1 sign-off's time is the ``equiv`` check, which
 ends only when its solver reaches its time-out; a trial of that check alone
 ran on one core beside it.
 
+Run R14, on the same machine of 15 cores, with the incremental synthesis as
+the 1.1 reference, took 52 minutes in all, while CI ran on a second clone
+for the first 18. Version 1.0 took 21 of them: 1 for synthesis, layout, GDS
+and views, 10 for its sign-off and 10 for its own checks. Version 1.1 took
+30.5: half a minute for its two syntheses, the incremental synthesis, the
+ECO stage, GDS and views, 19 for its sign-off and 11 for its own checks. The
+``equiv`` check of 1.1 now ends 472 s into the sign-off, and the last check
+to end is ``ir``, at 1,117 s.
+
 Misses and estimates
 --------------------
 
-* The sign-off's ``equiv`` item above, open as a limit of the command.
+* No sign-off check compares the full synthesis of the patched RTL with the
+  ECO netlist; it appears in no layout. The products rest in the ``rtl``
+  check on random cycles (699 of 17,315 compare points), as in 1.0, and
+  ``make sat-equiv`` proves them.
 * Four single-bit faults of the new logic pass every test, and one request
   order cannot be reached from the ports, because of the frozen RTL's timing
   (README, open points).

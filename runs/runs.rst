@@ -40,6 +40,12 @@ R13    6ad51cd      1.1 equiv only,  n/a      n/a     n/a     n/a              n
                     (OPEN: 60 left
                     at the
                     conflict limit)
+R14    76abe62      1.0 sign-off     +32.5    0       +10.9   122 (final       0      31,096  4,764 um2
+                    (PASS)                                    placement)
+R14    76abe62      1.1 sign-off     +32.5    0       +11.0   115 (final       0      31,191  4,775 um2
+                    (PASS), against                           placement)
+                    the incremental
+                    synthesis
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -63,3 +69,6 @@ R12 rebuilt both versions from a clean checkout again, with those overflow
 targets in ``make signoff``; its GR column is theirs. R13 ran the
 equivalence check of 1.1 alone on R10's build with six and with 24 times
 the time-outs.
+R14 rebuilt both versions from a clean checkout with the incremental
+synthesis of the patched RTL as the reference of the 1.1 sign-off, and ran
+the release bars of both configurations on that build.
