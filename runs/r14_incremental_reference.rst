@@ -144,6 +144,13 @@ mutant 99 survives as in every release since 1.0, and mutant 12 of 1.1 (11
 of 1.0), which only the bench build with the SRAM watch catches, survives
 the design's own bench, which is what binds at a release.
 
+A third run, ``signoff run signoff/nukus_dpc_sat.toml --record`` on the same
+build (23 min 25 s, beside the release runs), wrote the 1.1 figures to
+``runs/signoff.csv``. Of its 16 figures only ``synth_cells`` changed, from
+24,488 to 24,279, the size of the new reference; it ended ``SIGNOFF PASS
+nukus_dpc_sat: 29 passed; not applicable: ..., record``, since a recording run
+compares nothing. The 1.0 rows stand from R10, whose figures R14 repeats.
+
 What it decided
 ---------------
 

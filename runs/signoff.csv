@@ -28,6 +28,6 @@ nukus_dpc_sat,max_delays_ns,0.909
 nukus_dpc_sat,period_ns,0.909
 nukus_dpc_sat,power_mw,43.6143
 nukus_dpc_sat,setup_slack_ns,0.032476
-nukus_dpc_sat,synth_cells,24488
+nukus_dpc_sat,synth_cells,24279
 nukus_dpc_sat,timed_endpoints,23602
 nukus_dpc_sat,wire_length_um,246380
