@@ -115,9 +115,10 @@ Misses and estimates
 --------------------
 
 * No sign-off check compares the full synthesis of the patched RTL with the
-  ECO netlist; it appears in no layout. The products rest in the ``rtl``
-  check on random cycles (699 of 17,315 compare points), as in 1.0, and
-  ``make sat-equiv`` proves them.
+  ECO netlist; it appears in no layout. In the ``rtl`` check, 699 of 17,315
+  compare points, bits of the products, rest on random cycles rather than a
+  proof (run R14), as 699 of 17,276 do for 1.0; ``make sat-equiv`` proves
+  them.
 * Four single-bit faults of the new logic pass every test, and one request
   order cannot be reached from the ports, because of the frozen RTL's timing
   (README, open points).

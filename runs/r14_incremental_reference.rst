@@ -84,9 +84,9 @@ Sign-off verdicts:
     SIGNOFF PASS nukus_dpc_sat: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 In the 1.1 run ``equiv`` ended 472 s in; the last check to end was ``ir``,
-at 1,117 s. The ``rtl`` check notes, as in every earlier run, that 699 of
-17,315 compare points (bits of the products) rest on random cycles rather
-than a proof; ``make sat-equiv`` gave ``Verdict: EQUIVALENT`` for the ECO
+at 1,117 s. The ``rtl`` check notes, as in R12, that 699 of 17,315 compare
+points (bits of the products) rest on random cycles rather than a proof (699
+of 17,276 in the 1.0 run); ``make sat-equiv`` gave ``Verdict: EQUIVALENT`` for the ECO
 netlist against the patched RTL.
 
 Inputs and figures against R12: the 1.0 sign-off read the same SHA-256 for
