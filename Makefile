@@ -8,7 +8,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 include tools/tools.mk
 
-.PHONY: all layout-picture layout-picture-1.0 congestion-map synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
+.PHONY: all layout-picture congestion-map check-floorplan-broken-sat equiv-bad synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -201,21 +201,20 @@ $(GDS): $(ROUTED_DEF) flow/gds.py
 
 gds: $(GDS)
 
-# The layout with its cells coloured by unit, drawn from the DEF. The README's picture, the 1.1
-# layout, is committed from the rule of eco/saturation.mk; this one draws the 1.0 layout.
-$(BUILD)/layout_1.0.png: $(ROUTED_DEF) flow/layout_picture.py
+# The README's picture: the final layout with its cells coloured by unit, drawn from the DEF and
+# committed with this rule.
+doc/layout.png: $(ROUTED_DEF) flow/layout_picture.py
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py > $(BUILD)/logs/layout_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
 
-layout-picture-1.0: $(BUILD)/layout_1.0.png
+layout-picture: doc/layout.png
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, Liberty and SPEF at SS and FF, and the constraints by mode, all from the
 # final layout. Every view is written in a session of its own, so each Liberty file holds one corner.
 # views.done records the layout that the views were written from.
 # The rules write the views of the layout that HANDOFF_DB, HANDOFF_DEF and HANDOFF_GDS name into
-# HANDOFF, and each layout has a stamp of its own. Called plainly they hand off 1.0, which the 1.0
-# sign-off and load check read. make handoff calls them for 1.1, from the ECO stage's database.
+# HANDOFF, and each layout has a stamp of its own.
 HANDOFF := build/handoff
 HANDOFF_DB := $(ROUTED)
 HANDOFF_DEF := $(ROUTED_DEF)
@@ -223,11 +222,7 @@ HANDOFF_GDS := $(GDS)
 HANDOFF_STAMP := handoff
 $(eval $(call stamp,$(HANDOFF_STAMP),$(HANDOFF_DB) $(HANDOFF_GDS) flow/views.tcl $(CONSTRAINTS),$(SLOW_LIBS) $(FAST_LIBS)))
 
-SAT_HANDOFF := build/sat/handoff
-SAT_HANDOFF_VARIABLES = HANDOFF=$(SAT_HANDOFF) HANDOFF_DB=$(SAT_ROUTED) HANDOFF_DEF=$(SAT_ROUTED_DEF) \
-  HANDOFF_GDS=$(SAT_GDS) HANDOFF_STAMP=sat_handoff
-
-.PHONY: handoff-views handoff-1.0 sat-handoff-check
+.PHONY: handoff-views
 
 # $(call view,KIND,CORNER,MODE,LIBRARIES)
 define view
@@ -249,32 +244,24 @@ $(HANDOFF)/views.done: $(STAMPS)/$(HANDOFF_STAMP).sha
 handoff-views: $(HANDOFF)/views.done
 	@find $(HANDOFF) -type f ! -path '*/logs/*' ! -name views.done | sort
 
-handoff:
-	@$(MAKE) --no-print-directory handoff-views $(SAT_HANDOFF_VARIABLES)
-
-handoff-1.0: handoff-views
+handoff: handoff-views
 
 # The views are read back as a top reads them, in a fresh OpenROAD session: the LEF and both Liberty
 # views, then the netlist with each SDC and each SPEF. The kit's own libraries warn of timing groups
-# on output pins (STA-1212), which the check suppresses; any other message fails it. handoff-check
-# reads the 1.0 views and sat-handoff-check those of 1.1.
+# on output pins (STA-1212), which the check suppresses; any other message fails it.
 handoff-check: $(HANDOFF)/views.done flow/views_check.tcl
 	VIEW_OUT=$(HANDOFF) VIEW_LIBS="$(SLOW_LIBS)" openroad -no_splash -exit -threads 4 flow/views_check.tcl > $(HANDOFF)/logs/check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|lef)' $(HANDOFF)/logs/check.log; \
 	  if grep -E 'WARNING|ERROR|Error' $(HANDOFF)/logs/check.log; then exit 1; fi; exit $$status
 
-sat-handoff-check:
-	@$(MAKE) --no-print-directory handoff-check $(SAT_HANDOFF_VARIABLES)
-
 # SIGN-OFF
 # The whole sign-off run on the final layout, after every level is rebuilt and the views are written
 # and read back. OWN_CHECK_TARGETS names the project's own checks that belong to it; make -k runs all of
-# them even where the run fails. eco/saturation.mk adds the ECO of version 1.1 to this target: its own
-# sign-off run and own checks follow those of 1.0.
+# them even where the run fails.
 SIGNOFF_FLAGS ?=
-OWN_CHECK_TARGETS ?= check-floorplan check-floorplan-broken check-clock-tree check-clock-tree-bad check-vt check-vt-bad \
-  scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad bench-random \
-  load-check load-check-bad congestion-final congestion-final-bad
+OWN_CHECK_TARGETS ?= check-floorplan check-floorplan-broken check-floorplan-broken-sat check-clock-tree check-clock-tree-bad \
+  check-vt check-vt-bad scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad filter-clip-bad \
+  take-bad bench-random equiv-bad load-check load-check-bad congestion-final congestion-final-bad
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 signoff-run: $(GDS) $(NETLIST) handoff-check
@@ -287,17 +274,17 @@ signoff: signoff-run $(OWN_CHECK_TARGETS)
 # The targets that sign-off does not measure, on the routed layout.
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/saturation.mk
 
 # VERIFICATION
 # The bench and its mutants are judged by sign-off. The filter comparison and the runs from random
 # start states are the project's own.
 VERIFY := build/verify
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-BENCH_RUNS := workload core_reset ring_reset both_resets
+SAT_RUNS := sat_lanes sat_limits sat_gaps sat_step sat_flight sat_refresh sat_ring_reset sat_core_reset sat_off sat_take
+BENCH_RUNS := workload core_reset ring_reset both_resets $(SAT_RUNS)
 FILTER_TAPS := 2 3 4
 
-.PHONY: bench bench-four-state sram-enable-bad filter-compare filter-compare-bad bench-random ci
+.PHONY: bench bench-four-state sram-enable-bad filter-compare filter-compare-bad filter-clip-bad take-bad bench-random ci
 
 bench:
 	@mkdir -p $(VERIFY)
@@ -328,7 +315,8 @@ bench-random: $(VERIFY)/bench.f
 	done; done
 
 # Every run of the bench in the simulator's four-state mode, as the sign-off runs them in two states.
-FOUR_STATE_RUNS := workload min_interval set_change set_change_adapt voids core_reset ring_reset both_resets config random:2 random:3
+FOUR_STATE_RUNS := workload min_interval set_change set_change_adapt voids core_reset ring_reset both_resets config random:2 random:3 \
+  $(SAT_RUNS) saturation
 
 bench-four-state: $(VERIFY)/bench_sram.f
 	@for entry in $(FOUR_STATE_RUNS); do run=$${entry%%:*}; seed=1; case $$entry in *:*) seed=$${entry#*:};; esac; \
@@ -353,11 +341,9 @@ sram-enable-bad: $(VERIFY)/bench_sram.f
 	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/sram.log
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the summary counts them. The 1.1 steps check the patched RTL and bench and
-# build its incremental synthesis, with the broken case of its read-back check; its
-# layout needs the routed 1.0 database, so only make signoff builds and checks it.
-CI_STEPS := kit-check-bad bench bench-four-state sram-enable-bad filter-compare filter-compare-bad bench-random xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken early \
-  sat-bench sat-bench-four-state sat-take-bad sat-filter-compare sat-filter-compare-bad sat-xcheck sat-synth-incremental sat-synth-incremental-bad
+# Every step runs, and the summary counts them.
+CI_STEPS := kit-check-bad bench bench-four-state sram-enable-bad filter-compare filter-compare-bad filter-clip-bad take-bad bench-random \
+  xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken check-floorplan-broken-sat early
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -375,3 +361,55 @@ filter-compare-bad: $(VERIFY)/filter.f
 	@$(call simulate,$(VERIFY)/bad/filter.f,filter_compare_tb,TAPS=3,+seed=1,$(VERIFY)/bad/filter.log) || true
 	@if tail -1 $(VERIFY)/bad/filter.log | grep -q '^BENCH PASS'; then echo "the comparison passed a filter without rounding"; exit 1; fi
 	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/filter.log
+
+# The broken copy qualifies each lane's clip with valid_q[4], one edge late (design review E1), and the
+# comparison must fail on out_clip at every tap count.
+filter-clip-bad: $(VERIFY)/filter.f
+	@mkdir -p $(VERIFY)/bad
+	sed 's/assign out_clip = sat_q && valid_q\[3\];/assign out_clip = sat_q \&\& valid_q[4];/' rtl/dpc_lane.sv > $(VERIFY)/bad/dpc_lane_clip.sv
+	@cmp -s rtl/dpc_lane.sv $(VERIFY)/bad/dpc_lane_clip.sv && { echo "the clip qualification was not found"; exit 1; } || true
+	sed 's|^rtl/dpc_lane.sv|$(VERIFY)/bad/dpc_lane_clip.sv|' $< > $(VERIFY)/bad/filter_clip.f
+	@for taps in $(FILTER_TAPS); do \
+	  $(call simulate,$(VERIFY)/bad/filter_clip.f,filter_compare_tb,TAPS=$$taps,+seed=1,$(VERIFY)/bad/filter_clip_t$$taps.log); \
+	  if tail -1 $(VERIFY)/bad/filter_clip_t$$taps.log | grep -q '^BENCH PASS'; then echo "the comparison passed a late clip at TAPS=$$taps"; exit 1; fi; \
+	  grep -q '^MISMATCH clip' $(VERIFY)/bad/filter_clip_t$$taps.log || { echo "the comparison failed for another cause at TAPS=$$taps"; tail -3 $(VERIFY)/bad/filter_clip_t$$taps.log; exit 1; }; \
+	  grep -m1 'BENCH FAIL' $(VERIFY)/bad/filter_clip_t$$taps.log; \
+	done
+
+# The broken copy lets a clearing take win over a clip on the same edge (design review E2), and the
+# take edge run must fail.
+take-bad: $(VERIFY)/bench.f
+	@mkdir -p $(VERIFY)/bad
+	sed 's/end else if (st_clip) begin/end else if (st_clip \&\& !(cfg_take \&\& cfg_hold_q.sat_clear)) begin/' rtl/dpc_ring.sv > $(VERIFY)/bad/dpc_ring.sv
+	@cmp -s rtl/dpc_ring.sv $(VERIFY)/bad/dpc_ring.sv && { echo "the set of the saturation flag was not found"; exit 1; } || true
+	sed 's|^rtl/dpc_ring.sv|$(VERIFY)/bad/dpc_ring.sv|' $< > $(VERIFY)/bad/take.f
+	@$(call simulate,$(VERIFY)/bad/take.f,nukus_dpc_tb,,+test=sat_take,$(VERIFY)/bad/take.log) || true
+	@if tail -1 $(VERIFY)/bad/take.log | grep -q '^BENCH PASS'; then echo "the bench passed a clear that wins over a clip"; exit 1; fi
+	@grep -q '^MISMATCH register.*SATURATED' $(VERIFY)/bad/take.log || { echo "the bench failed for another cause"; tail -3 $(VERIFY)/bad/take.log; exit 1; }
+	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/take.log
+
+# The second broken floorplan copy has lane 3's one-bit sat_q moved down into lane 4's slice (design
+# review E3), and the slice test must name it.
+SAT_BROKEN_DEF := $(BUILD)/broken/sat_register_moved.def
+$(SAT_BROKEN_DEF): $(PLACED_DEF) tests/cases/sat_register_moved.tcl
+	@mkdir -p $(@D)
+	CHECK_DEF=$< BROKEN_DEF=$@ openroad -no_splash -exit tests/cases/sat_register_moved.tcl > $(BUILD)/logs/broken_sat.log 2>&1 \
+	  || { tail $(BUILD)/logs/broken_sat.log; exit 1; }
+
+check-floorplan-broken-sat: $(SAT_BROKEN_DEF)
+	@if CHECK_DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_broken_sat.log 2>&1; then \
+	  echo "the floorplan check passed a sat_q outside its slice"; exit 1; fi
+	@grep -qE '^FAIL lane_slices: .*g_lane\\?\[3\\?\]\.u_lane\.sat_q' $(BUILD)/logs/check_broken_sat.log \
+	  || { echo "the floorplan check failed for another cause"; tail $(BUILD)/logs/check_broken_sat.log; exit 1; }
+	@grep '^FAIL' $(BUILD)/logs/check_broken_sat.log
+
+# The broken netlist holds the saturation flag (QN back to D, with the inversion that QN gives), and
+# the equivalence proof must fail on it.
+EQUIV_BAD := $(BUILD)/equiv_bad
+equiv-bad: $(EQUIV_NETLIST) $(NETLIST) tests/cases/flag_held.py
+	@mkdir -p $(EQUIV_BAD)
+	python3 tests/cases/flag_held.py $(EQUIV_NETLIST) $(EQUIV_BAD)/netlist.v
+	@if ( $(call run_equiv,$(EQUIV_BAD)/run,$(EQUIV_BAD)/netlist.v,$(BUILD)/synth/stages) ) > $(EQUIV_BAD)/make.log 2>&1; then \
+	  echo "equivalence passed a held saturation flag"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD)/run/equiv.log || { echo "equivalence failed for another cause"; tail -5 $(EQUIV_BAD)/make.log; exit 1; }
+	@grep -o 'Verdict: [A-Z-]*' $(EQUIV_BAD)/run/equiv.log | tail -1

@@ -42,7 +42,8 @@
       "+test=both_resets",
       "+test=config",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,7 +8,8 @@ module dpc_filter #(
   input  logic [127:0]           in_data,
   input  logic [4*TAPS*10-1:0]   coef,       // a(p,k) at [10*(p*TAPS+k) +: 10]
   output logic                   out_valid,
-  output logic [127:0]           out_data
+  output logic [127:0]           out_data,
+  output logic                   out_clip    // any lane's out_q takes a clamped sample
 );
 
   // Some lane outputs stay unused: lane 7 feeds no later tap, the wrap comes from lanes 9-TAPS to 7 only, and lane 0 alone drives out_valid.
@@ -17,6 +18,7 @@ module dpc_filter #(
   logic [7:0][11:0] wrap;
   logic [7:0]       lane_valid;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]       lane_clip;
 
   // LANE SLICES
   for (genvar i = 0; i < 8; i++) begin : g_lane
@@ -43,11 +45,15 @@ module dpc_filter #(
       .tap_out    (tap[i]),
       .wrap_out   (wrap[i]),
       .out_valid  (lane_valid[i]),
-      .out_sample (out_data[16*i +: 16])
+      .out_sample (out_data[16*i +: 16]),
+      .out_clip   (lane_clip[i])
     );
   end
 
   // VALID OUTPUT
   assign out_valid = lane_valid[0];
+
+  // SATURATION
+  assign out_clip = |lane_clip;
 
 endmodule

@@ -11,7 +11,8 @@ module dpc_lane #(
   output logic [11:0]             tap_out,    // h(n) of the sample in in_q
   output logic [11:0]             wrap_out,   // h(n) of the sample in hist_q
   output logic                    out_valid,
-  output logic [15:0]             out_sample
+  output logic [15:0]             out_sample,
+  output logic                    out_clip     // out_q takes a clamped sample
 );
 
   localparam int WIDTH = 25;
@@ -25,6 +26,7 @@ module dpc_lane #(
   logic [WIDTH-1:1]           sum_q;      // bit 0 cannot reach the result
   logic [WIDTH-1:1]           carry_q;
   logic [15:0]                fin_q;
+  logic                       sat_q;      // fin_q was clamped
   logic [15:0]                out_q;
   logic [4:0]                 valid_q;    // one bit per stage
 
@@ -122,6 +124,7 @@ module dpc_lane #(
 
   always_ff @(posedge clk) begin
     fin_q <= result;
+    sat_q <= overflow;
   end
 
   // OUTPUT STAGE
@@ -144,5 +147,8 @@ module dpc_lane #(
 
   assign out_valid = valid_q[4];
   assign out_sample = out_q;
+
+  // A clip counts on the edge that loads out_q, so it is qualified by valid_q[3] and not by out_valid.
+  assign out_clip = sat_q && valid_q[3];
 
 endmodule

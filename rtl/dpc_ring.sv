@@ -31,7 +31,8 @@ module dpc_ring #(
   input  logic [5:0]   st_active_set,
   input  logic [7:0]   st_updates,
   input  logic [7:0]   st_voids,
-  input  logic [3:0]   st_void_cause
+  input  logic [3:0]   st_void_cause,
+  input  logic         st_clip
 );
 
   localparam logic [7:0] ADDR_ID         = 8'h00;
@@ -51,6 +52,7 @@ module dpc_ring #(
   localparam logic [1:0] OP_READ = 2'd1;
 
   typedef struct packed {
+    logic        sat_clear;
     logic        correct_en;
     logic        adapt_en;
     logic [11:0] interval;
@@ -61,6 +63,7 @@ module dpc_ring #(
   } config_t;
 
   typedef struct packed {
+    logic        saturated;
     logic [3:0]  void_cause;
     logic [7:0]  voids;
     logic [7:0]  updates;
@@ -298,7 +301,7 @@ module dpc_ring #(
         ADDR_STEP: read_value[5:0] = step_q;
         ADDR_COEF_INDEX: read_value[5:0] = coef_index_q;
         ADDR_COEF_CMD: read_value[2:0] = {cmd_refused_q, cmd_done_q, coef_busy};
-        ADDR_STATUS: read_value = {status_copy_q.voids, status_copy_q.updates, 2'b00, status_copy_q.active_set, 5'b00000, cfg_pending_q, status_copy_q.loaded, core_ready_sync};
+        ADDR_STATUS: read_value = {status_copy_q.voids, status_copy_q.updates, 2'b00, status_copy_q.active_set, 4'b0000, status_copy_q.saturated, cfg_pending_q, status_copy_q.loaded, core_ready_sync};
         ADDR_VOID_CAUSE: read_value[3:0] = status_copy_q.void_cause;
         default: read_value = '0;
       endcase
@@ -629,13 +632,29 @@ module dpc_ring #(
     end
   end
 
+  // SATURATION CLEAR REQUEST
+  // A request rides in the next bundle and is dropped once that bundle is launched. A reset of either
+  // side drops it, so the bundle sent after a reset never clears the flag.
+  logic        sat_clear_q;
+  logic        cfg_launch;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst || !core_ready_sync) begin
+      sat_clear_q <= 1'b0;
+    end else if (write_ctrl && write_data[2]) begin
+      sat_clear_q <= 1'b1;
+    end else if (cfg_launch) begin
+      sat_clear_q <= 1'b0;
+    end
+  end
+
   // CONFIG HANDSHAKE, RING SIDE
   // A configuration is pending after a ring reset and while the core is in reset, so both resend it.
-  logic        cfg_launch;
   logic        cfg_hold_clk;
   config_t     config_value;
 
   assign config_value = '{
+    sat_clear:  sat_clear_q,
     correct_en: ctrl_correct_q,
     adapt_en:   ctrl_adapt_q,
     interval:   interval_q,
@@ -770,6 +789,20 @@ module dpc_ring #(
     end
   end
 
+  // SATURATION FLAG
+  // A clip on the edge that takes a clearing bundle is kept, so the set wins over the clear.
+  logic        saturated_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturated_q <= 1'b0;
+    end else if (st_clip) begin
+      saturated_q <= 1'b1;
+    end else if (cfg_take && cfg_hold_q.sat_clear) begin
+      saturated_q <= 1'b0;
+    end
+  end
+
   // COEF HANDSHAKE, CORE SIDE
   // A request that falls while the command runs was abandoned by a ring reset, so the result is dropped without an acknowledge.
   logic        coef_armed_q;
@@ -859,6 +892,7 @@ module dpc_ring #(
   assign status_take = status_req_sync && status_armed_q && !status_ack_q;
 
   assign status_value = '{
+    saturated:  saturated_q,
     void_cause: st_void_cause,
     voids:      st_voids,
     updates:    st_updates,

@@ -73,6 +73,7 @@ module nukus_dpc #(
   logic [7:0]   st_updates;
   logic [7:0]   st_voids;
   logic [3:0]   st_void_cause;
+  logic         clip;
 
   dpc_ring #(
     .TAPS (TAPS)
@@ -103,7 +104,8 @@ module nukus_dpc #(
     .st_active_set  (seq_active_set),
     .st_updates     (st_updates),
     .st_voids       (st_voids),
-    .st_void_cause  (st_void_cause)
+    .st_void_cause  (st_void_cause),
+    .st_clip        (clip)
   );
 
   // CORRECTION FILTER
@@ -118,7 +120,8 @@ module nukus_dpc #(
     .in_data   (tx_data),
     .coef      (coef),
     .out_valid (dac_valid),
-    .out_data  (dac_data)
+    .out_data  (dac_data),
+    .out_clip  (clip)
   );
 
   // SEQUENCER

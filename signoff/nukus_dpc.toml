@@ -255,4 +255,14 @@ plusargs = [
   "+test=config +sram_rule",
   "+test=random +seed=2 +sram_rule",
   "+test=random +seed=3 +sram_rule",
+  "+test=sat_lanes +sram_rule",
+  "+test=sat_limits +sram_rule",
+  "+test=sat_gaps +sram_rule",
+  "+test=sat_step +sram_rule",
+  "+test=sat_flight +sram_rule",
+  "+test=sat_refresh +sram_rule",
+  "+test=sat_ring_reset +sram_rule",
+  "+test=sat_core_reset +sram_rule",
+  "+test=sat_off +sram_rule",
+  "+test=sat_take +sram_rule",
 ]

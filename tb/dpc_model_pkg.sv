@@ -32,6 +32,10 @@ package dpc_model_pkg;
   localparam logic [7:0] REG_VOID_CAUSE = 8'h28;
   localparam logic [7:0] REG_COEF_WORD0 = 8'h40;
 
+  // SATURATION FIELDS
+  localparam int CTRL_SAT_CLEAR = 4;
+  localparam int STATUS_SATURATED = 3;
+
   // VOID CAUSES
   localparam int CAUSE_TX_GAP = 1;
   localparam int CAUSE_COUNT = 2;
@@ -102,27 +106,43 @@ package dpc_model_pkg;
   endfunction
 
   // FILTER
-  // One cycle of the correction filter. The history word previous is zero after an invalid cycle or a reset.
-  function automatic logic [127:0] filter_word(logic [127:0] data, logic [127:0] previous, logic [159:0] coef, int taps);
-    logic [127:0] result;
+  // Rounded sum of one lane before it is clamped. The history word previous is zero after an invalid cycle or a reset.
+  function automatic longint rounded_sum(logic [127:0] data, logic [127:0] previous, logic [159:0] coef, int taps, int lane);
     longint x;
     longint h;
     longint corr;
+    x = sample_of(data, lane);
+    corr = 0;
+    for (int k = 0; k < taps; k++) begin
+      if (lane >= k) begin
+        h = upper12(sample_of(data, lane - k));
+      end else begin
+        h = upper12(sample_of(previous, LANES + lane - k));
+      end
+      corr = corr + coef_field(coef, taps, lane % PHASES, k) * h;
+    end
+    return (256 * x + corr + 128) >>> 8;
+  endfunction
+
+  // One cycle of the correction filter.
+  function automatic logic [127:0] filter_word(logic [127:0] data, logic [127:0] previous, logic [159:0] coef, int taps);
+    logic [127:0] result;
     result = '0;
     for (int i = 0; i < LANES; i++) begin
-      x = sample_of(data, i);
-      corr = 0;
-      for (int k = 0; k < taps; k++) begin
-        if (i >= k) begin
-          h = upper12(sample_of(data, i - k));
-        end else begin
-          h = upper12(sample_of(previous, LANES + i - k));
-        end
-        corr = corr + coef_field(coef, taps, i % PHASES, k) * h;
-      end
-      result[16*i +: 16] = 16'(clamp((256 * x + corr + 128) >>> 8, 16));
+      result[16*i +: 16] = 16'(clamp(rounded_sum(data, previous, coef, taps, i), 16));
     end
     return result;
+  endfunction
+
+  // Lanes whose rounded sum lies outside -32768 to 32767 and is clamped, one bit per lane.
+  function automatic logic [7:0] filter_clips(logic [127:0] data, logic [127:0] previous, logic [159:0] coef, int taps);
+    logic [7:0] clips;
+    longint value;
+    for (int i = 0; i < LANES; i++) begin
+      value = rounded_sum(data, previous, coef, taps, i);
+      clips[i] = value != clamp(value, 16);
+    end
+    return clips;
   endfunction
 
   // Bits of a set word that a write-back defines: the unused bits of T = 2 are left out.
@@ -405,6 +425,118 @@ package dpc_model_pkg;
           result.put(p, k, clamp(active.get(p, k) + (acc[p*MAX_TAPS + k] >>> shift), 20));
         end
       end
+    endfunction
+  endclass
+
+  // SATURATION FLAG
+  // The values that STATUS.SATURATED may hold after each core edge, as a set (bit v for value v). A clear
+  // whose take the bench cannot see is a window of edges. Inside it the flag is followed both as if the
+  // take had not come yet and as if it had, so both values are accepted there and nowhere else.
+  localparam int FLAG_HISTORY = 1024;
+
+  class dpc_saturation;
+    logic [1:0] untaken;         // values while the clear is still to come
+    logic [1:0] taken;           // values once it has been taken
+    bit         clearing;
+    bit         take_optional;   // a reset may have dropped the request
+    longint     clear_lo;
+    longint     clear_hi;
+    longint     last_request;
+    longint     newest;
+    logic [1:0] values [FLAG_HISTORY];
+
+    function new();
+      untaken = 2'b01;
+      taken = 2'b00;
+      clearing = 1'b0;
+      take_optional = 1'b0;
+      clear_lo = 0;
+      clear_hi = 0;
+      last_request = -1;
+      newest = -1;
+      for (int i = 0; i < FLAG_HISTORY; i++) begin
+        values[i] = 2'b01;
+      end
+    endfunction
+
+    // A request that the core takes on one edge from lo to hi. A second request joins the open window,
+    // which then holds both takes.
+    function void request(longint lo, longint hi, bit optional_take, longint sent);
+      last_request = sent;
+      if (clearing) begin
+        clear_hi = (hi > clear_hi) ? hi : clear_hi;
+        take_optional = take_optional || optional_take;
+        return;
+      end
+      clearing = 1'b1;
+      clear_lo = lo;
+      clear_hi = hi;
+      take_optional = optional_take;
+    endfunction
+
+    // The take came by edge last, seen through CFG_PENDING of a read that followed every request.
+    function void taken_by(longint last, longint read_sent);
+      if (clearing && last_request < read_sent && last < clear_hi) begin
+        clear_hi = (last > clear_lo) ? last : clear_lo;
+      end
+    endfunction
+
+    // A ring reset may drop a request that is not launched yet.
+    function void drop_request();
+      if (clearing) begin
+        take_optional = 1'b1;
+      end
+    endfunction
+
+    // One core edge. A clip that the bench cannot tell from its absence sets neither value for sure.
+    function void step(longint edge_number, bit reset, bit clip, bit clip_unknown);
+      if (reset) begin
+        untaken = 2'b01;
+        taken = 2'b00;
+        clearing = 1'b0;
+      end else begin
+        // the clear and a clip on the same edge leave the flag set
+        if (clearing && edge_number >= clear_lo && untaken != 2'b00) begin
+          taken = taken | 2'b01;
+        end
+        if (clip) begin
+          untaken = (untaken != 2'b00) ? 2'b10 : 2'b00;
+          taken = (taken != 2'b00) ? 2'b10 : 2'b00;
+        end else if (clip_unknown) begin
+          untaken = (untaken != 2'b00) ? (untaken | 2'b10) : 2'b00;
+          taken = (taken != 2'b00) ? (taken | 2'b10) : 2'b00;
+        end
+        if (clearing && edge_number >= clear_hi) begin
+          untaken = take_optional ? (untaken | taken) : taken;
+          taken = 2'b00;
+          clearing = 1'b0;
+        end
+      end
+      newest = edge_number;
+      values[edge_number % FLAG_HISTORY] = untaken | taken;
+    endfunction
+
+    function logic [1:0] now();
+      return untaken | taken;
+    endfunction
+
+    // Every value that the flag held on edges first to last.
+    function logic [1:0] seen(longint first, longint last);
+      logic [1:0] result;
+      result = 2'b00;
+      if (last > newest) begin
+        last = newest;
+      end
+      if (first < newest - FLAG_HISTORY + 1) begin
+        first = newest - FLAG_HISTORY + 1;
+      end
+      if (first < 0) begin
+        first = 0;
+      end
+      for (longint e = first; e <= last; e++) begin
+        result = result | values[e % FLAG_HISTORY];
+      end
+      return result;
     endfunction
   endclass
 

@@ -1,56 +1,0 @@
-{
-  "top": "nukus_dpc",
-  "files": [
-    "build/sat/rtl/dpc_sync.sv",
-    "build/sat/rtl/dpc_reset_sync.sv",
-    "build/sat/rtl/dpc_clock_gate.sv",
-    "build/sat/rtl/dpc_sram_256x128.sv",
-    "build/sat/rtl/dpc_sram_256x64.sv",
-    "build/sat/rtl/dpc_sram_64x256.sv",
-    "build/sat/rtl/dpc_lane.sv",
-    "build/sat/rtl/dpc_filter.sv",
-    "build/sat/rtl/dpc_capture.sv",
-    "build/sat/rtl/dpc_align.sv",
-    "build/sat/rtl/dpc_lms.sv",
-    "build/sat/rtl/dpc_coef.sv",
-    "build/sat/rtl/dpc_seq.sv",
-    "build/sat/rtl/dpc_ring.sv",
-    "build/sat/rtl/nukus_dpc.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
-  ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": {
-    "top": "nukus_dpc_tb",
-    "files": ["build/sat/tb/dpc_model_pkg.sv", "build/sat/tb/nukus_dpc_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=min_interval",
-      "+test=set_change",
-      "+test=set_change_adapt",
-      "+test=voids",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_resets",
-      "+test=config",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=saturation"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/sat/tb/dpc_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
-  "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": 8.0},
-  "lineage": {"kind": "own", "documents": []}
-}
