@@ -1,9 +1,6 @@
 # SYNTHESIS
 SYNTH = gatesyn tools/synth.tcl
 
-# The ECO's synthesis records how the released RTL's operators were built, and builds the changed RTL
-# like it. $(call synth_eco,NETLIST,STAGES,REPORTS,record|like,CHOICES)
-synth_eco = gatesyn tools/synth_eco.tcl $(1) $(2) $(3) $(4) $(5)
 SYNTH_REFERENCE = gatesyn ref --top $(DESIGN) -G TAPS=$(TAPS) --ignore-assertions
 
 # LAYOUT
