@@ -1,6 +1,7 @@
 // Single-port SRAM wrapper around the fakeram7_64x256 macro.
 module dpc_sram_64x256 (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -8,8 +9,20 @@ module dpc_sram_64x256 (
   output logic [255:0] rdata
 );
 
-  fakeram7_64x256 u_macro (
+  // CLOCK GATE
+  // The macro sees a clock edge only in a cycle in which it is enabled, and its output holds the last
+  // word read in between. scan_en opens the gate in test, as for every other gate.
+  logic macro_clk;
+
+  dpc_clock_gate u_gate (
     .clk     (clk),
+    .enable  (ce),
+    .test_en (test_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

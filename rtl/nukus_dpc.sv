@@ -254,6 +254,7 @@ module nukus_dpc #(
 
   dpc_sram_64x256 u_coef_ram (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (coef_ram_ce),
     .we    (coef_ram_we),
     .addr  (coef_ram_addr),
@@ -320,6 +321,7 @@ module nukus_dpc #(
 
   dpc_sram_256x128 u_tx_ram0 (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (tx_ce[0]),
     .we    (tx_we[0]),
     .addr  (tx_addr[7:0]),
@@ -329,6 +331,7 @@ module nukus_dpc #(
 
   dpc_sram_256x128 u_tx_ram1 (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (tx_ce[1]),
     .we    (tx_we[1]),
     .addr  (tx_addr[15:8]),
@@ -338,6 +341,7 @@ module nukus_dpc #(
 
   dpc_sram_256x64 u_fb_ram0 (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (fb_ce[0]),
     .we    (fb_we[0]),
     .addr  (fb_addr[7:0]),
@@ -347,6 +351,7 @@ module nukus_dpc #(
 
   dpc_sram_256x64 u_fb_ram1 (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (fb_ce[1]),
     .we    (fb_we[1]),
     .addr  (fb_addr[15:8]),
