@@ -1,17 +1,35 @@
 source flow/setup.tcl
 
-# SRAM CLOCK PINS
-# The SRAM clock pins leave the clock net while the tree is built, so the tree builder makes no
-# separate macro tree for them. They join the register tree again below.
-set sram_clocks {}
+# SRAM CLOCK GATES
+# Each SRAM is clocked through the gate in its wrapper. The gates leave the clock net while the tree
+# is built, so the tree builder makes no separate macro tree for them. They join the register tree
+# again below, early enough that the macro pins behind them land among the registers.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  if {[clock_source [$pin getNet]] ne {clk 0}} {
-    error "[$inst getName] is not clocked by the ungated core clock"
+  set driver [net_driver [$pin getNet]]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "[$inst getName] is not clocked through a clock gate"
   }
-  lappend sram_clocks $pin
-  $pin disconnect
+  set gate_clock [[$driver getInst] findITerm CLK]
+  if {[clock_source [$gate_clock getNet]] ne {clk 0}} {
+    error "the clock gate of [$inst getName] is not fed by the ungated core clock"
+  }
+  if {[llength [[$pin getNet] getITerms]] != 2} {
+    error "the gated clock of [$inst getName] has other loads"
+  }
+  lappend sram_gates $pin $gate_clock
+  $gate_clock disconnect
 }
 
 # TRUNK
@@ -45,32 +63,34 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -max_slew $clock_max_slew -apply_ndr none
 
-# LEAVES
-# A leaf is a buffer of the ungated core tree that drives register clock pins. The nets that feed the
-# leaves are where the SRAMs hang.
-set leaf_feeds {}
+# BRANCHES
+# A branch is a net of the ungated core tree whose loads are all tree buffers. The SRAM gates hang on
+# branches, one level or more above the leaves, since the gate and the buffer behind it add about a
+# leaf's delay.
+set branches {}
 foreach net [$block getNets] {
-  set driver ""
-  set registers 0
+  if {[$net getSigType] ne "CLOCK" || [clock_source $net] ne {clk 0}} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set loads 0
+  set buffers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
     }
   }
-  if {$driver eq "" || !$registers || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  if {[clock_source $net] ne {clk 0}} continue
-  set feed [[[$driver getInst] findITerm A] getNet]
-  if {[lsearch -exact $leaf_feeds $feed] < 0} {
-    lappend leaf_feeds $feed
+  if {$loads > 0 && $buffers == $loads} {
+    lappend branches $net
   }
 }
+puts "[llength $branches] branches of the core clock tree"
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own just outside the macro, fed from a net that feeds
-# leaves, so the SRAM takes the place of one more leaf. Of the nearest such nets and the tree's
-# buffer sizes, the pair whose SRAM arrival lies nearest the middle of the registers' arrivals stays.
+# Each SRAM clock pin gets a buffer of its own just outside the macro, behind its gate. Of the
+# branches nearest the gate and the tree's buffer sizes, the pair whose SRAM arrival lies nearest
+# the middle of the registers' arrivals stays.
 estimate_parasitics -placement
 set earliest 1e9
 set latest -1e9
@@ -105,40 +125,38 @@ proc distance_to_net {net x y} {
   return $nearest
 }
 
-proc hang {pin net cell location} {
-  set name [[$pin getInst] getName]
-  $pin connect $net
-  set buffer [insert_buffer -buffer_cell $cell -load_pins [list $name/clk] -location $location \
-    -buffer_name sram_clock -net_name sram_clock]
-  estimate_parasitics -placement
-  list [$::block findInst [get_full_name $buffer]] [get_property [get_pins $name/clk] arrival_max_rise]
-}
-
-proc unhang {pin buffer} {
-  set net [$pin getNet]
-  $pin disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-}
-
 set report [open $reports/sram_clocks.rpt w]
-foreach pin $sram_clocks {
-  set location [beside_macro $pin]
-  set nearest [lsort -real -index 0 [lmap net $leaf_feeds {list [distance_to_net $net {*}$location] $net}]]
+foreach {pin gate_clock} $sram_gates {
+  set name [[$pin getInst] getName]
+  set gate [$gate_clock getInst]
+  set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list $name/clk] \
+    -location [beside_macro $pin] -buffer_name sram_clock -net_name sram_clock]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lassign [$gate_clock getAvgXY] found gate_x gate_y
+  set gate_x [expr {$gate_x / double($dbu)}]
+  set gate_y [expr {$gate_y / double($dbu)}]
+  set nearest [lsort -real -index 0 [lmap net $branches {list [distance_to_net $net $gate_x $gate_y] $net}]]
   set best {}
   foreach entry [lrange $nearest 0 [expr {$sram_feed_choices - 1}]] {
+    $gate_clock connect [lindex $entry 1]
     foreach cell $clock_buffers {
-      lassign [hang $pin [lindex $entry 1] $cell $location] buffer arrival
-      unhang $pin $buffer
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins $name/clk] arrival_max_rise]
       set miss [expr {abs($arrival - $target)}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss [lindex $entry 1] $cell $arrival [lindex $entry 0]]
       }
     }
+    $gate_clock disconnect
   }
   lassign $best miss net cell arrival distance
-  hang $pin $net $cell $location
-  puts $report [format "%s clk %.1f ps, %s on %s, %.1f um away" [[$pin getInst] getName] $arrival $cell [$net getName] $distance]
+  $gate_clock connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set span [expr {abs($pin_x / double($dbu) - $gate_x) + abs($pin_y / double($dbu) - $gate_y)}]
+  puts $report [format "%s clk %.1f ps, gate %s %.1f um from the pin on %s %.1f um away, %s beside the macro" \
+    $name $arrival [$gate getName] $span [$net getName] $distance $cell]
 }
 close $report
 

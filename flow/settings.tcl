@@ -86,7 +86,7 @@ set clock_layers M5-M7
 set clock_ndr_width {M5 0.12 M6:M7 0.16}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set sram_feed_choices 4              ;# nearest leaf-feeding nets tried for each SRAM clock pin
+set sram_feed_choices 8              ;# nearest tree branches tried for each SRAM gate
 set clock_max_skew 40
 set clock_max_slew 50                ;# at SS, under the constraints' 60 ps
 set hold_margin 10
