@@ -261,7 +261,7 @@ handoff-check: $(HANDOFF)/views.done flow/views_check.tcl
 SIGNOFF_FLAGS ?=
 OWN_CHECK_TARGETS ?= check-floorplan check-floorplan-broken check-floorplan-broken-sat check-clock-tree check-clock-tree-bad \
   check-vt check-vt-bad scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad filter-clip-bad \
-  take-bad bench-random equiv-bad load-check load-check-bad congestion-final congestion-final-bad
+  take-bad bench-random equiv-bad load-check load-check-bad congestion-final congestion-final-bad power-split
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 signoff-run: $(GDS) $(NETLIST) handoff-check
@@ -274,6 +274,15 @@ signoff: signoff-run $(OWN_CHECK_TARGETS)
 # The targets that sign-off does not measure, on the routed layout.
 include scripts/checks.mk
 include scripts/handoff.mk
+
+# POWER SPLIT
+# The sign-off's power by category, from its instance list, with each SRAM's clock-pin share. It
+# reads the run of the same layout, so make signoff writes it after that run.
+POWER_SPLIT := $(OWN_CHECKS)/power_split.txt
+.PHONY: power-split
+power-split:
+	@mkdir -p $(OWN_CHECKS)
+	@python3 scripts/power_split.py --signoff build/signoff/$(DESIGN) --macro-libs $(MACROS:%=$(LIB_DIR)/%.lib) --out $(POWER_SPLIT)
 
 # VERIFICATION
 # The bench and its mutants are judged by sign-off. The filter comparison and the runs from random

@@ -6,6 +6,12 @@ synth = "build/flow/synth/nukus_dpc.v"
 def = "build/flow/eco.def"
 gds = "build/flow/nukus_dpc.gds"
 
+# RELEASE TARGET
+# Release 1.2 is a power respin of 1.1, at the same workload.
+[[goal]]
+figure = "power_mw"
+max = 35.0
+
 # MODES
 [[mode]]
 name = "func"
