@@ -261,7 +261,8 @@ handoff-check: $(HANDOFF)/views.done flow/views_check.tcl
 SIGNOFF_FLAGS ?=
 OWN_CHECK_TARGETS ?= check-floorplan check-floorplan-broken check-floorplan-broken-sat check-clock-tree check-clock-tree-bad \
   check-vt check-vt-bad scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad filter-clip-bad \
-  take-bad bench-random equiv-bad load-check load-check-bad congestion-final congestion-final-bad power-split
+  take-bad bench-random equiv-bad load-check load-check-bad congestion-final congestion-final-bad power-split \
+  lef-drop-in lef-drop-in-bad
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 signoff-run: $(GDS) $(NETLIST) handoff-check

@@ -1,4 +1,4 @@
-.PHONY: load-check load-check-bad
+.PHONY: load-check load-check-bad lef-drop-in lef-drop-in-bad
 
 # TOP OWNER'S LOAD CHECK
 # The hand-off views as chip integration receives them: read with the kit into a small top at SS and
@@ -44,3 +44,30 @@ load-check-bad: $(LOAD_VIEWS)/views.done $(LOAD_TOP) tests/cases/lef_pins_moved.
 	  echo "the load check passed a LEF pin on the wrong edge"; exit 1; fi
 	@grep -q '^FAIL pin edges: .*tx_valid east not west' $(LOAD_BAD)/check.log || { echo "the load check failed for another cause"; grep '^FAIL' $(LOAD_BAD)/check.log; exit 1; }
 	@grep '^FAIL' $(LOAD_BAD)/check.log
+
+# LEF DROP-IN
+# Release 1.2 replaces 1.1 at the top unchanged, so its hand-off LEF must keep the released outline
+# and every pin: name, place in the list, direction, use, layer and rectangles. The reference is the
+# released LEF, committed with the layout tool's notes.
+RELEASED_LEF := tools/reference/$(DESIGN)_1.1.lef
+DROP_IN_LEF ?= $(HANDOFF)/lef/$(DESIGN).lef
+DROP_IN_CHECKS ?= build/own_checks/drop_in
+$(HANDOFF)/lef/$(DESIGN).lef: $(HANDOFF)/views.done ;
+
+drop_in = scripts/lef_drop_in --lef $(1) --reference $(RELEASED_LEF) --release 1.1 --macro $(DESIGN) > $(2) 2>&1
+
+lef-drop-in: $(DROP_IN_LEF) $(RELEASED_LEF)
+	@mkdir -p $(DROP_IN_CHECKS)
+	@$(call drop_in,$<,$(DROP_IN_CHECKS)/lef.log); status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(DROP_IN_CHECKS)/lef.log || tail -5 $(DROP_IN_CHECKS)/lef.log; exit $$status
+
+# The broken LEF has tx_valid shifted two tracks along the west edge, and the check must name it.
+DROP_IN_BAD_LEF := $(DROP_IN_CHECKS)/bad/tx_valid_shifted.lef
+
+lef-drop-in-bad: $(DROP_IN_LEF) $(RELEASED_LEF) tests/cases/lef_pin_shifted.py
+	@rm -rf $(DROP_IN_CHECKS)/bad && mkdir -p $(DROP_IN_CHECKS)/bad
+	@python3 tests/cases/lef_pin_shifted.py $< $(DROP_IN_BAD_LEF) > $(DROP_IN_CHECKS)/bad/edit.log 2>&1 || { cat $(DROP_IN_CHECKS)/bad/edit.log; exit 1; }
+	@if $(call drop_in,$(DROP_IN_BAD_LEF),$(DROP_IN_CHECKS)/bad/lef.log); then \
+	  echo "the drop-in check passed a LEF with tx_valid moved"; exit 1; fi
+	@grep -q '^FAIL pin tx_valid: shapes differ' $(DROP_IN_CHECKS)/bad/lef.log || { echo "the drop-in check failed for another cause"; grep '^FAIL' $(DROP_IN_CHECKS)/bad/lef.log; exit 1; }
+	@grep '^FAIL' $(DROP_IN_CHECKS)/bad/lef.log
