@@ -1,4 +1,4 @@
-.PHONY: load-check load-check-bad lef-drop-in lef-drop-in-bad
+.PHONY: load-check load-check-bad lef-drop-in lef-drop-in-bad mean-arrival mean-arrival-bad
 
 # TOP OWNER'S LOAD CHECK
 # The hand-off views as chip integration receives them: read with the kit into a small top at SS and
@@ -71,3 +71,37 @@ lef-drop-in-bad: $(DROP_IN_LEF) $(RELEASED_LEF) tests/cases/lef_pin_shifted.py
 	  echo "the drop-in check passed a LEF with tx_valid moved"; exit 1; fi
 	@grep -q '^FAIL pin tx_valid: shapes differ' $(DROP_IN_CHECKS)/bad/lef.log || { echo "the drop-in check failed for another cause"; grep '^FAIL' $(DROP_IN_CHECKS)/bad/lef.log; exit 1; }
 	@grep '^FAIL' $(DROP_IN_CHECKS)/bad/lef.log
+
+# MEAN CLOCK ARRIVAL
+# The chip top balances its port registers to the block's mean clk arrival of release 1.1, so 1.2
+# must keep it within the limit at each corner (Nukus-DPC integration notes, section Clocks). The
+# figure comes from the load check's block session on the final layout and sign-off's parasitics.
+MEAN_ARRIVAL_SS_PS := 182.5
+MEAN_ARRIVAL_FF_PS := 111.9
+MEAN_ARRIVAL_LIMIT_PS := 10
+MEAN_ARRIVAL_CHECKS ?= build/own_checks/mean_arrival
+
+# $(call mean_arrival,SS FIGURE,FF FIGURE,FOLDER)
+define mean_arrival
+	scripts/mean_arrival --layout $(LOAD_LAYOUT) --signoff $(LOAD_SIGNOFF) --constraints constraints/func.sdc \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --cell-lefs $(CELL_LEFS) --macro-lefs $(MACRO_LEFS) \
+	  --libs-SS $(call corner_libs,SS) --libs-FF $(call corner_libs,FF) --clock clk --release 1.1 \
+	  --reference-SS $(1) --reference-FF $(2) --limit $(MEAN_ARRIVAL_LIMIT_PS) --folder $(3) > $(3).log 2>&1
+endef
+
+mean-arrival: $(LOAD_LAYOUT)
+	@mkdir -p $(MEAN_ARRIVAL_CHECKS)
+	@$(call mean_arrival,$(MEAN_ARRIVAL_SS_PS),$(MEAN_ARRIVAL_FF_PS),$(MEAN_ARRIVAL_CHECKS)/layout); status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(MEAN_ARRIVAL_CHECKS)/layout.log || tail -5 $(MEAN_ARRIVAL_CHECKS)/layout.log; exit $$status
+
+# The broken case is the same check against 1.1 figures 15 ps later at both corners.
+MEAN_ARRIVAL_BAD := $(MEAN_ARRIVAL_CHECKS)/bad/reference_late
+mean_arrival_late = $(shell awk 'BEGIN { print $(1) + 15 }')
+
+mean-arrival-bad: $(LOAD_LAYOUT)
+	@rm -rf $(MEAN_ARRIVAL_BAD) && mkdir -p $(MEAN_ARRIVAL_BAD)
+	@if $(call mean_arrival,$(call mean_arrival_late,$(MEAN_ARRIVAL_SS_PS)),$(call mean_arrival_late,$(MEAN_ARRIVAL_FF_PS)),$(MEAN_ARRIVAL_BAD)); then \
+	  echo "the mean arrival check passed 1.1 figures 15 ps late"; exit 1; fi
+	@for corner in SS FF; do grep -q "^FAIL mean arrival clk $$corner: .* over the limit" $(MEAN_ARRIVAL_BAD).log \
+	  || { echo "the mean arrival check failed for another cause at $$corner"; grep '^FAIL' $(MEAN_ARRIVAL_BAD).log; exit 1; }; done
+	@grep '^FAIL' $(MEAN_ARRIVAL_BAD).log
