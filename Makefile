@@ -279,11 +279,12 @@ include scripts/handoff.mk
 # POWER SPLIT
 # The sign-off's power by category, from its instance list, with each SRAM's clock-pin share. It
 # reads the run of the same layout, so make signoff writes it after that run.
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)
 POWER_SPLIT := $(OWN_CHECKS)/power_split.txt
 .PHONY: power-split
 power-split:
 	@mkdir -p $(OWN_CHECKS)
-	@python3 scripts/power_split.py --signoff build/signoff/$(DESIGN) --macro-libs $(MACROS:%=$(LIB_DIR)/%.lib) --out $(POWER_SPLIT)
+	@python3 scripts/power_split.py --signoff $(POWER_SIGNOFF) --macro-libs $(MACROS:%=$(LIB_DIR)/%.lib) --out $(POWER_SPLIT)
 
 # VERIFICATION
 # The bench and its mutants are judged by sign-off. The filter comparison and the runs from random

@@ -89,7 +89,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set sram_feed_choices 8              ;# nearest tree branches tried for each SRAM gate
 set clock_max_skew 40
 set clock_max_slew 50                ;# at SS, under the constraints' 60 ps
-set hold_margin 10
+
+# The hold margin comes on top of the constraints' 8 ps of hold uncertainty. At 10 ps, 982 endpoints
+# of the folded layout took hold buffers although they had 5 to 10 ps of slack without them.
+set hold_margin 4
 
 # ROUTING
 set routing_adjustment 0.25

@@ -72,6 +72,8 @@ def main():
     arguments = parser.parse_args()
 
     folder = Path(arguments.signoff)
+    if not (folder / "report.json").is_file():
+        fail(f"no report.json in {folder}")
     report = json.loads((folder / "report.json").read_text())
     figures = report.get("figures", {})
     for key in ("power_mw", "macro_power_mw"):
