@@ -8,7 +8,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 include tools/tools.mk
 
-.PHONY: all layout-picture congestion-map check-floorplan-broken-sat equiv-bad synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
+.PHONY: all hold-probe layout-picture congestion-map check-floorplan-broken-sat equiv-bad synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -200,6 +200,14 @@ $(GDS): $(ROUTED_DEF) flow/gds.py
 	  klayout -zz -r flow/gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 gds: $(GDS)
+
+# HOLD PROBE
+# The routed layout's hold at FF with its hold buffers taken out, in a session that writes nothing.
+hold-probe: $(ROUTED)
+	@mkdir -p $(BUILD)/reports/hold_probe
+	STAGE_IN=$(ROUTED) STAGE_OUT=$(BUILD)/hold_probe.odb STAGE_REPORTS=$(BUILD)/reports/hold_probe FAST_LIBS="$(FAST_LIBS)" \
+	  $(LAYOUT) -log $(BUILD)/logs/hold_probe.log flow/hold_probe.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/hold_probe.log; exit 1; }
+	@cat $(BUILD)/reports/hold_probe/hold_probe.rpt
 
 # The README's picture: the final layout with its cells coloured by unit, drawn from the DEF and
 # committed with this rule.
