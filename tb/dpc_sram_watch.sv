@@ -37,22 +37,26 @@ module dpc_sram_watch #(
 
 endmodule
 
+// CORE CLOCK
+// Each macro's own clock is gated off in the cycles in which it is idle, and the bench needs the pins of
+// every cycle, so the watches sample on the design's clk. The upward name dut.clk finds it in the RTL
+// and in a flattened netlist alike.
 bind fakeram_256x128 dpc_sram_watch #(.ADDR_BITS(8)) u_enable_watch (
-  .clk  (clk),
+  .clk  (dut.clk),
   .ce   (ce_in),
   .we   (we_in),
   .addr (addr_in)
 );
 
 bind fakeram_256x64 dpc_sram_watch #(.ADDR_BITS(8)) u_enable_watch (
-  .clk  (clk),
+  .clk  (dut.clk),
   .ce   (ce_in),
   .we   (we_in),
   .addr (addr_in)
 );
 
 bind fakeram7_64x256 dpc_sram_watch #(.ADDR_BITS(6)) u_enable_watch (
-  .clk  (clk),
+  .clk  (dut.clk),
   .ce   (ce_in),
   .we   (we_in),
   .addr (addr_in)
