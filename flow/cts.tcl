@@ -89,8 +89,8 @@ puts "[llength $branches] branches of the core clock tree"
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own just outside the macro, behind its gate. Of the
-# branches nearest the gate and the tree's buffer sizes, the pair whose SRAM arrival lies nearest
-# the middle of the registers' arrivals stays.
+# branches nearest the gate and five buffer sizes, the pair whose SRAM arrival lies nearest
+# the middle of the registers' arrivals stays, among those that keep the pin within the tree's slew.
 estimate_parasitics -placement
 set earliest 1e9
 set latest -1e9
@@ -129,7 +129,7 @@ set report [open $reports/sram_clocks.rpt w]
 foreach {pin gate_clock} $sram_gates {
   set name [[$pin getInst] getName]
   set gate [$gate_clock getInst]
-  set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list $name/clk] \
+  set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [list $name/clk] \
     -location [beside_macro $pin] -buffer_name sram_clock -net_name sram_clock]
   set buffer [$block findInst [get_full_name $buffer]]
   lassign [$gate_clock getAvgXY] found gate_x gate_y
@@ -139,24 +139,28 @@ foreach {pin gate_clock} $sram_gates {
   set best {}
   foreach entry [lrange $nearest 0 [expr {$sram_feed_choices - 1}]] {
     $gate_clock connect [lindex $entry 1]
-    foreach cell $clock_buffers {
+    foreach cell $sram_clock_buffers {
       $buffer swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
       set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      set slew [get_property [get_pins $name/clk] slew_max_rise]
       set miss [expr {abs($arrival - $target)}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss [lindex $entry 1] $cell $arrival [lindex $entry 0]]
+      if {$slew <= $clock_max_slew && ($best eq "" || $miss < [lindex $best 0])} {
+        set best [list $miss [lindex $entry 1] $cell $arrival [lindex $entry 0] $slew]
       }
     }
     $gate_clock disconnect
   }
-  lassign $best miss net cell arrival distance
+  if {$best eq ""} {
+    error "no branch and buffer clock $name within $clock_max_slew ps"
+  }
+  lassign $best miss net cell arrival distance slew
   $gate_clock connect $net
   $buffer swapMaster [[ord::get_db] findMaster $cell]
   lassign [$pin getAvgXY] found pin_x pin_y
   set span [expr {abs($pin_x / double($dbu) - $gate_x) + abs($pin_y / double($dbu) - $gate_y)}]
-  puts $report [format "%s clk %.1f ps, gate %s %.1f um from the pin on %s %.1f um away, %s beside the macro" \
-    $name $arrival [$gate getName] $span [$net getName] $distance $cell]
+  puts $report [format "%s clk %.1f ps, slew %.1f ps, gate %s %.1f um from the pin on %s %.1f um away, %s beside the macro" \
+    $name $arrival $slew [$gate getName] $span [$net getName] $distance $cell]
 }
 close $report
 

@@ -86,7 +86,8 @@ set clock_layers M5-M7
 set clock_ndr_width {M5 0.12 M6:M7 0.16}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set sram_feed_choices 8              ;# nearest tree branches tried for each SRAM gate
+set sram_feed_choices 16             ;# nearest tree branches tried for each SRAM gate
+set sram_clock_buffers {BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_max_slew 50                ;# at SS, under the constraints' 60 ps
 
