@@ -272,3 +272,17 @@ plusargs = [
   "+test=sat_off +sram_rule",
   "+test=sat_take +sram_rule",
 ]
+
+# SRAM CLOCK EDGES
+# A RAM makes its access on the rising edge that closes its enabled cycle (specification, section SRAM
+# enables). A gate clocked on the inverted core clock moves every access half a cycle early, which no
+# word shows at the ports, so this build binds a check into each SRAM model that its clock rises only
+# with the core clock.
+[[extra_bench]]
+top = "nukus_dpc_tb"
+files = ["tb/dpc_model_pkg.sv", "tb/nukus_dpc_tb.sv", "tests/dpc_sram_edge_check.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=set_change",
+  "+test=config",
+]
