@@ -356,7 +356,8 @@ sram-enable-bad: $(VERIFY)/bench_sram.f
 	sed 's|^rtl/nukus_dpc.sv|$(VERIFY)/bad/nukus_dpc.sv|' $< > $(VERIFY)/bad/bench_sram.f
 	@$(call simulate,$(VERIFY)/bad/bench_sram.f,nukus_dpc_tb,,+test=workload +sram_rule,$(VERIFY)/bad/sram.log) || true
 	@if tail -1 $(VERIFY)/bad/sram.log | grep -q '^BENCH PASS'; then echo "the bench passed u_tx_ram0 enabled in every cycle"; exit 1; fi
-	@grep -q '^MISMATCH sram' $(VERIFY)/bad/sram.log || { echo "the bench failed for another cause"; tail -3 $(VERIFY)/bad/sram.log; exit 1; }
+	@if grep -q 'no watch reports' $(VERIFY)/bad/sram.log; then echo "the watch did not report the pins"; exit 1; fi
+	@grep -q '^MISMATCH sram.* u_tx_ram0 ' $(VERIFY)/bad/sram.log || { echo "the bench failed for another cause"; tail -3 $(VERIFY)/bad/sram.log; exit 1; }
 	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/sram.log
 
 # CONTINUOUS INTEGRATION
