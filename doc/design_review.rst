@@ -341,8 +341,8 @@ patched bench (``+test=NAME``).
      - medium
      - Each lane's ``sat_q`` is qualified by its own ``valid_q[3]``, the bit
        that loads ``out_q`` on the same edge.
-     - ``sat_gaps``; ``sat-filter-compare`` at TAPS = 2, 3 and 4, and its
-       broken copy qualified by ``valid_q[4]``
+     - ``sat_gaps``; ``make filter-compare`` at TAPS = 2, 3 and 4, and
+       ``make filter-clip-bad``, its broken copy qualified by ``valid_q[4]``
    * - E2
      - Every configuration take cleared the flag. A clip followed within
        about 30 ns by a write of ``STEP`` was erased before any status
@@ -351,7 +351,8 @@ patched bench (``+test=NAME``).
      - A write-only ``CTRL.SAT_CLEAR`` rides in the bundle, and only a take
        that carries it clears the flag. The bundles sent after a reset carry
        no clear, and a clip on or after the take edge is kept.
-     - ``sat_step``, ``sat_ring_reset``, ``sat_take``, ``sat_flight``
+     - ``sat_step``, ``sat_ring_reset``, ``sat_take``, ``sat_flight``;
+       ``make take-bad``, where a clearing take wins over a clip
    * - E3
      - The 1.0 floorplan check on the filled ECO layout reads a utilization
        of about 0.93 and fails, and its slice test matched only indexed
@@ -361,5 +362,71 @@ patched bench (``+test=NAME``).
        back. Its slice test covers every register under a lane, one-bit
        registers included, and the ECO stage fixes the lane registers once
        they are placed.
-     - ``sat-check-floorplan`` and its broken copy with lane 3's ``sat_q``
-       in lane 4's slice; run R09
+     - The floorplan check and its broken copy with lane 3's ``sat_q`` in
+       lane 4's slice (``make check-floorplan-broken-sat``); runs R09 and
+       R17. Since 1.2 the check reads the DEF of detailed placement, which
+       holds no fill.
+
+Review of the power recovery
+----------------------------
+
+The plan of version 1.2, a clock gate in front of each SRAM and a layout
+built again from RTL, was reviewed against the requirements, the
+specification, the 1.1 bench, the flow's macro clock step and the SRAMs'
+Liberty, by reading only. Each finding was fixed in the plan before the RTL
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The bench's SRAM watch sampled each macro's pins on the macro's own
+       clock pin, and the bench fails a run in any cycle in which no watch
+       reports. With the macro clocks gated, the core reset holds every chip
+       enable low, all five gates stay shut, and every run with the SRAM rule
+       failed at the fourth reset step with "no watch reports the pins of
+       u_tx_ram0".
+     - high
+     - The watch samples the macro pins on the core clock. It is the one
+       bench file outside the lock, and the judging is unchanged.
+     - ``make bench-four-state`` and the sign-off's bench build with the
+       watch, on the gated design; ``make sram-enable-bad``, with the chip
+       enable of ``u_tx_ram0`` raised in idle cycles
+   * - P2
+     - Dropping the word w-1 read of the samples whose taps lie in word w
+       breaks the bench's read-order check, which expects words w-1 and w
+       for every sample, so every run that aligns fails.
+     - high
+     - The unused reads stay, and the enable table of the specification is
+       unchanged.
+     - The bench build with the SRAM watch and its unchanged judging, in the
+       sign-off and in ``make bench-four-state``
+   * - P3
+     - ICGx2 drives the 25 fF macro clock pin with a transition of about
+       148 ps at SS and 96 ps at TT, against 60 ps at every corner, and the
+       flow's macro clock step stopped on a gated macro pin.
+     - medium
+     - A clock buffer between each gate and its macro, beside the macro. The
+       gate hangs on a tree branch chosen so that the pin lands among the
+       registers' arrivals, and the macro clock step takes the gated pin.
+     - ``make check-clock-tree``: the clock-path transition at SS, TT and FF
+       and the skew over every register and SRAM clock pin, on the 1.2
+       layout (runs R16 and R17)
+   * - P4
+     - The integration notes tell the top to balance its port registers to
+       the block's mean ``clk`` arrival, 182.5 ps at SS and 111.9 ps at FF.
+       The load check's top balances to whatever the new view gives, so a
+       1.2 mean of 200 ps would pass it while the 1.1 top loses 17.5 ps of
+       setup on ``dac_*`` and of hold on ``tx_*``.
+     - medium
+     - The mean arrival at the port registers stays within 10 ps of the 1.1
+       figures at SS and FF.
+     - ``make mean-arrival`` and its broken case with figures 15 ps late
+       (``make mean-arrival-bad``); ``make load-check`` on the 1.2 views
+       with the top of 1.1 unchanged

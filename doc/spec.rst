@@ -14,8 +14,9 @@ by LMS. Configuration arrives over a daisy-chained register ring on its own
 The block is one flat level, ``nukus_dpc``, implemented on ASAP7 and closed at
 SS, 0.63 V, 100 C. Ports, registers and the order of events that meet on one
 resource are listed in the Nukus-DPC interface document. This specification
-describes version 1.1, which adds a sticky saturation flag to the released
-version 1.0.
+describes version 1.2. It has the function of version 1.1, which added a
+sticky saturation flag to version 1.0, and gates the clock of each SRAM by
+its chip enable to save power.
 
 Parameters and names
 --------------------
@@ -314,7 +315,11 @@ SRAM enables
 
 An SRAM draws its access current in every cycle in which its chip enable is
 high, whether or not anything uses the word that it reads. We therefore raise
-an enable only for a write, or for a read whose word is used. A RAM enabled in
+an enable only for a write, or for a read whose word is used. The macro's
+clock pin draws power on every edge it sees, enabled or not, so each SRAM
+wrapper gates the macro's clock with the chip enable of the same cycle
+(*Scan and clock gating*). The macro sees an edge only in a cycle in which it
+makes an access. A RAM enabled in
 cycle c makes its access on edge c, and the word that it reads stays on its
 output until its next access. The table lists every access of the five RAMs.
 Each chip enable is low in every cycle that the table does not name, and each
@@ -543,6 +548,13 @@ Every register group with an enable is clocked through ``dpc_clock_gate``, an
 ASAP7 ICG cell whose test enable is ``scan_en``, so every flop shifts in
 scan mode. The filter pipeline runs every cycle and is not gated.
 
+Each SRAM wrapper clocks its macro through a ``dpc_clock_gate`` of its own
+(``u_gate``), enabled by the macro's chip enable. The enables come from
+registers (``tx_ce_q``, ``fb_ce_q``, ``ram_ce_q``), so the gate's latch sees a
+stable enable well before the edge. A gate that stays shut returns no edge,
+and the macro's output keeps the last word read, which the enable table
+already assumes. In scan mode ``scan_en`` opens all five gates.
+
 Size
 ----
 
@@ -576,6 +588,21 @@ modes, because the upconversion block and the DAC interface launch and
 capture at our edges with their clocks balanced at the top. The ring clock has
 its own small tree.
 
+Each SRAM clock gate is taken off the clock net while the tree is built, and
+then hung on a branch of the register tree, one level or more above the
+leaves. A clock buffer beside the macro drives the 25 fF macro clock pin,
+since the ICG alone cannot hold that pin within the 60 ps limit (design
+review, finding P3). The
+flow tries every branch and five buffer sizes, refuses a pair that leaves the
+pin above the tree's 50 ps, and keeps the one whose macro pin arrives nearest
+the middle of the registers' arrivals, so the SRAM read paths into the
+alignment rotate keep their slack.
+
+The top balances its port registers to the mean ``clk`` arrival at our
+registers, 182.5 ps at SS and 111.9 ps at FF in version 1.1 (integration
+notes, section Clocks). Version 1.2 must drop in without a change at the top,
+so its mean arrival stays within 10 ps of those figures at each corner.
+
 The transition on every clock path is limited to 60 ps at every corner and in
 both modes, by ``set_max_transition -clock_path`` in the constraints. Sign-off
 allows 60 ps at the clock pins at TT. Slews at SS are about a third larger
@@ -583,6 +610,20 @@ than at TT, so holding the same figure at SS binds the tree there and leaves
 the TT check that margin. The tree is built to 50 ps at SS, which leaves
 10 ps for extraction after routing. ``make signoff`` reads the slew at every
 pin of both trees at SS, TT and FF in each mode, and fails where one is over.
+
+Power
+-----
+
+Power is read by the sign-off at the typical corner, on the final netlist
+with its parasitics and the activity of the bench's workload run at 1.1 GHz,
+clock gates included. Each SRAM counts its Liberty power and 3 mW on top, so
+15 mW of the total is fixed. Version 1.2 must draw at most 35.0 mW there,
+against 43.6 mW for version 1.1.
+
+The saving comes from the SRAM clock pins. Their Liberty charges 1.345 pJ on
+every clock edge, 2.96 mW a macro at 1.1 GHz, and the macros are idle in most
+cycles of the workload. The standard cells give up their hold buffers that
+served only the flow's margin (*Clocking* and the run records).
 
 Port budgets
 ------------
@@ -627,14 +668,13 @@ sign-off. With 54% starting utilization the frozen netlist gives a die of
 needs a reason from a report, a review or a failing test, given in its
 commit.
 
-Version 1.1 changes the RTL after the freeze to add the saturation flag. The
-1.0 sources stay as released, and the 1.1 RTL is the released RTL with
-``eco/saturation_rtl.patch`` applied. The change is made as an ECO on the
-routed 1.0 database, and every 1.0 cell stays where it is. Ports, the other
-registers and fields, latency, throughput and the datapath values do not
-change. The change adds 13 registers. Each is a scan flop, stitched into the
-chain of its clock next to its nearest scan flop, so that chain grows by one
-and no chain exceeds 400 flops:
+Version 1.1 changed the RTL after the freeze to add the saturation flag, as
+an ECO on the routed 1.0 database. Version 1.2 folds that change into the
+RTL and lays the block out again from synthesis. Its only other RTL change is
+the SRAM clock gate in each wrapper, and the RTL of 1.2 is frozen at commit
+5f81927. Ports, registers and fields, latency, throughput, the reset
+behaviour, the outline and the pins are those of 1.1. The saturation change
+added 13 registers, each a scan flop stitched like the others:
 
 =======================  ============  ====  ====================================================
 Register                 Clock         Bits  Holds
