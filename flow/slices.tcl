@@ -13,13 +13,17 @@ foreach {register stage word} $slice_registers {
 }
 
 # FILTER REGISTERS
-# Bit b of register r in lane i, found by name in the flat netlist, where brackets may be escaped. Packed arrays such as
+# Bit b of register r in lane i, found by name in the flat netlist, where brackets may be escaped; a
+# one-bit register such as sat_q counts as bit 0. Packed arrays such as
 # prod_q come out as one vector, which the word width in the settings cuts into words, counted
 # from the lowest bit that the netlist holds.
 set found {}
 set lowest {}
 foreach inst [$block getInsts] {
-  if {![regexp {^u_filter\.g_lane\\?\[(\d+)\\?\]\.u_lane\.(?:\w+\.)*(\w+)\\?\[(\d+)\\?\]} [$inst getName] -> lane register bit]} continue
+  if {![regexp {^u_filter\.g_lane\\?\[(\d+)\\?\]\.u_lane\.(?:\w+\.)*(\w+?)(?:\\?\[(\d+)\\?\])?\$} [$inst getName] -> lane register bit]} continue
+  if {$bit eq ""} {
+    set bit 0
+  }
   if {![dict exists $register_stage $register]} {
     error "[$inst getName] is a lane register without a column"
   }
