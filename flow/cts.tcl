@@ -89,12 +89,20 @@ puts "[llength $branches] branches of the core clock tree"
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own just outside the macro, behind its gate. Of the
-# branches nearest the gate and five buffer sizes, the pair whose SRAM arrival lies nearest
-# the middle of the registers' arrivals stays, among those that keep the pin within the tree's slew.
+# branches nearest the gate and the buffer sizes, the choice whose SRAM arrival lies nearest the
+# middle of the registers' arrivals stays, among those that keep the gate's and the macro's clock
+# pins within the tree's slew.
 estimate_parasitics -placement
+set register_pins [lmap pin [all_registers -clock clk -clock_pins] {
+  if {[string match *u_macro* [get_full_name $pin]]} continue
+  set pin
+}]
+proc latest_register {} {
+  tcl::mathfunc::max {*}[lmap pin $::register_pins {get_property $pin arrival_max_rise}]
+}
 set earliest 1e9
 set latest -1e9
-foreach pin [all_registers -clock clk -clock_pins] {
+foreach pin $register_pins {
   set arrival [get_property $pin arrival_max_rise]
   set earliest [expr {min($earliest, $arrival)}]
   set latest [expr {max($latest, $arrival)}]
@@ -116,15 +124,26 @@ proc beside_macro {pin} {
   list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
 
-proc distance_to_net {net x y} {
-  set nearest 1e9
+proc nearest_pin {net x y} {
+  set nearest {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set nearest [expr {min($nearest, abs($pin_x / double($::dbu) - $x) + abs($pin_y / double($::dbu) - $y))}]
+    set pin_x [expr {$pin_x / double($::dbu)}]
+    set pin_y [expr {$pin_y / double($::dbu)}]
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $pin_x $pin_y]
+    }
   }
   return $nearest
 }
 
+# Each gate is fed by a small tap buffer of its own, placed at the branch's pin nearest the gate, so
+# the branch takes one light pin load where its wires already run and the long wire to the gate
+# hangs on the tap. A choice that makes the latest register later by more than the setting allows
+# is refused. Hung straight on a branch, three gates 24 to 51 um away slowed that branch's registers
+# by about 12 ps and left one gate's clock pin at 66 ps; four BUFx12f taps on one branch slowed its
+# registers by 10 ps.
 set report [open $reports/sram_clocks.rpt w]
 foreach {pin gate_clock} $sram_gates {
   set name [[$pin getInst] getName]
@@ -135,34 +154,55 @@ foreach {pin gate_clock} $sram_gates {
   lassign [$gate_clock getAvgXY] found gate_x gate_y
   set gate_x [expr {$gate_x / double($dbu)}]
   set gate_y [expr {$gate_y / double($dbu)}]
-  set nearest [lsort -real -index 0 [lmap net $branches {list [distance_to_net $net $gate_x $gate_y] $net}]]
+  $gate_clock connect [lindex $branches 0]
+  set tap [insert_buffer -buffer_cell [lindex $sram_tap_buffers 0] -load_pins [list [get_full_name $gate]/CLK] \
+    -location [list $gate_x $gate_y] -buffer_name sram_tap -net_name sram_tap]
+  set tap [$block findInst [get_full_name $tap]]
+  set tap_input [$tap findITerm A]
+  $tap_input disconnect
+  set nearest [lsort -real -index 0 [lmap net $branches {list {*}[nearest_pin $net $gate_x $gate_y] $net}]]
   set best {}
   foreach entry [lrange $nearest 0 [expr {$sram_feed_choices - 1}]] {
-    $gate_clock connect [lindex $entry 1]
-    foreach cell $sram_clock_buffers {
-      $buffer swapMaster [[ord::get_db] findMaster $cell]
-      estimate_parasitics -placement
-      set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-      set slew [get_property [get_pins $name/clk] slew_max_rise]
-      set miss [expr {abs($arrival - $target)}]
-      if {$slew <= $clock_max_slew && ($best eq "" || $miss < [lindex $best 0])} {
-        set best [list $miss [lindex $entry 1] $cell $arrival [lindex $entry 0] $slew]
+    lassign $entry distance tap_x tap_y net
+    $tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
+    $tap setPlacementStatus PLACED
+    $tap_input connect $net
+    foreach tap_cell $sram_tap_buffers {
+      $tap swapMaster [[ord::get_db] findMaster $tap_cell]
+      foreach cell $sram_clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        set slew [expr {max([get_property [get_pins $name/clk] slew_max_rise], \
+          [get_property [get_pins [get_full_name $gate]/CLK] slew_max_rise])}]
+        set miss [expr {abs($arrival - $target)}]
+        if {$slew > $clock_max_slew || ($best ne "" && $miss >= [lindex $best 0])} continue
+        set slowed [expr {[latest_register] - $latest}]
+        if {$slowed <= $sram_register_delay} {
+          set best [list $miss $net $tap_x $tap_y $tap_cell $cell $arrival $distance $slew $slowed]
+        }
       }
     }
-    $gate_clock disconnect
+    $tap_input disconnect
   }
   if {$best eq ""} {
-    error "no branch and buffer clock $name within $clock_max_slew ps"
+    error "no branch and buffers clock $name within $clock_max_slew ps"
   }
-  lassign $best miss net cell arrival distance slew
-  $gate_clock connect $net
+  lassign $best miss net tap_x tap_y tap_cell cell arrival distance slew slowed
+  set latest [expr {$latest + $slowed}]
+  $tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
+  $tap_input connect $net
+  $tap swapMaster [[ord::get_db] findMaster $tap_cell]
   $buffer swapMaster [[ord::get_db] findMaster $cell]
   lassign [$pin getAvgXY] found pin_x pin_y
   set span [expr {abs($pin_x / double($dbu) - $gate_x) + abs($pin_y / double($dbu) - $gate_y)}]
-  puts $report [format "%s clk %.1f ps, slew %.1f ps, gate %s %.1f um from the pin on %s %.1f um away, %s beside the macro" \
-    $name $arrival $slew [$gate getName] $span [$net getName] $distance $cell]
+  puts $report [format "%s clk %.1f ps, slew %.1f ps, %s tap on %s %.1f um from the gate, gate %s %.1f um from the pin, %s beside the macro, latest register %+.1f ps" \
+    $name $arrival $slew $tap_cell [$net getName] $distance [$gate getName] $span $cell $slowed]
 }
 close $report
+estimate_parasitics -placement
+puts [format "registers of clk arrive from %.1f to %.1f ps after the SRAM clocks" \
+  [tcl::mathfunc::min {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]] [latest_register]]
 
 # TREE RULE
 # Every clock net that reaches no register pin directly is part of the trunk or a branch.

@@ -70,6 +70,7 @@ set slice_registers {
   sum_q       2 24
   carry_q     2 24
   fin_q       3 16
+  sat_q       3 1
   out_q       4 16
   valid_q     4 5
 }
@@ -88,6 +89,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set sram_feed_choices 16             ;# nearest tree branches tried for each SRAM gate
 set sram_clock_buffers {BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_tap_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}   ;# inputs of 0.5 and 0.8 fF
+set sram_register_delay 1.0          ;# ps the SRAM clocks may add to the latest register
 set clock_max_skew 40
 set clock_max_slew 50                ;# at SS, under the constraints' 60 ps
 
