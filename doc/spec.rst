@@ -589,14 +589,16 @@ capture at our edges with their clocks balanced at the top. The ring clock has
 its own small tree.
 
 Each SRAM clock gate is taken off the clock net while the tree is built, and
-then hung on a branch of the register tree, one level or more above the
-leaves. A clock buffer beside the macro drives the 25 fF macro clock pin,
-since the ICG alone cannot hold that pin within the 60 ps limit (design
-review, finding P3). The
-flow tries every branch and five buffer sizes, refuses a pair that leaves the
-pin above the tree's 50 ps, and keeps the one whose macro pin arrives nearest
-the middle of the registers' arrivals, so the SRAM read paths into the
-alignment rotate keep their slack.
+then fed from a branch of the register tree, one level or more above the
+leaves, through a small tap buffer placed at the branch's pin nearest the
+gate. A clock buffer beside the macro drives the 25 fF macro clock pin, since
+the ICG alone cannot hold that pin within the 60 ps limit (design review,
+finding P3). The flow tries every branch with two tap sizes and five buffer
+sizes. It refuses a choice that leaves the gate's or the macro's clock pin
+above the tree's 50 ps, or that makes the latest register more than 1 ps
+later, and keeps the one whose macro pin arrives nearest the middle of the
+registers' arrivals, so the SRAM read paths into the alignment rotate keep
+their slack.
 
 The top balances its port registers to the mean ``clk`` arrival at our
 registers, 182.5 ps at SS and 111.9 ps at FF in version 1.1 (integration

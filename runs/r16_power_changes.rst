@@ -70,8 +70,46 @@ Fix: a trial whose macro pin reads over the tree's 50 ps at SS is refused,
 and five sizes (BUFx5 to BUFx12f) are tried on every one of the 13 branches
 (commit 1938573). At the tree the pins then read 25.6 to 44.1 ps, with the
 feedback and coefficient RAMs at 209.6 to 210.7 ps and the transmit RAMs at
-189.5 and 220.2 ps, against registers at 199.3 to 219.4 ps. The sign-off of
-this layout is run R17.
+189.5 and 220.2 ps, against registers at 199.3 to 219.4 ps. The clock check
+of the routed layout then read::
+
+    PASS insertion_delay clk func SS: 223.1 ps at u_seq.void_count_q[1]$_SDFF_PP0_/CLK, limit 350 ps, over 4985 sinks
+    PASS skew clk func SS: 47.2 ps (175.9 ps at u_tx_ram0.u_macro/clk to 223.1 ps), limit 80 ps
+    FAIL clock_path_slew clk func SS: 66.0 ps at u_tx_ram1.u_gate.u_icg/CLK, limit 60 ps, 2 of 5536 pins over
+
+Three gates hung on one level-3 branch, 24 to 51 um from its nearest pin. The
+long wires slowed that branch, so its registers came 12 ps later than in
+R15, and the gate at the far end saw 66 ps. The transmit RAM 0 pin, on a
+level-2 branch, arrived 10 ps before the earliest register.
+
+Tap buffers
+-----------
+
+Fix: each gate is fed by a tap buffer of its own (BUFx4 or BUFx8, inputs of
+0.5 and 0.8 fF) placed at the branch's pin nearest the gate, so the branch
+takes one light load where its wires already run. Every trial also reads the
+latest register, and a choice that makes it more than 1 ps later is refused.
+A first trial with BUFx12f taps (2.3 fF inputs), four of them on one branch,
+made that branch's registers 10 ps later. The same layout showed that the
+eight one-bit ``sat_q`` registers had no column in the slice script, so
+placement left them free and the floorplan check failed on them; they now
+stand with ``fin_q`` (commits a0aadee and 316efc0).
+
+==================================  ============  ============
+Figure                              Direct hang   Taps
+==================================  ============  ============
+Insertion delay at SS               223.1 ps      208.9 ps
+Skew at SS                          47.2 ps       22.8 ps
+Clock-path transition at SS         66.0 ps       56.6 ps
+SRAM pins at the tree               189.5 to      208.8 to
+                                    220.2 ps      216.8 ps
+Registers at the tree               199.3 to      201.9 to
+                                    219.4 ps      217.5 ps
+==================================  ============  ============
+
+In the taps column, the insertion, skew and transition come from the routed
+trial before the ``sat_q`` columns, and the figures at the tree from the
+final layout. The sign-off of the final layout is run R17.
 
 Stage centres
 -------------
