@@ -160,7 +160,8 @@ $(BROKEN_DEF): $(PLACED_DEF) tests/cases/slice_register_moved.tcl
 check-floorplan-broken: $(BROKEN_DEF)
 	@if CHECK_DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_broken.log 2>&1; then \
 	  echo "the floorplan check passed a lane register outside its slice"; exit 1; fi
-	@grep -q '^FAIL lane_slices' $(BUILD)/logs/check_broken.log || { echo "the floorplan check failed for another cause"; tail $(BUILD)/logs/check_broken.log; exit 1; }
+	@grep -qE '^FAIL lane_slices: 1 .*g_lane\\?\[3\\?\]\.u_lane\.in_q\\?\[0\\?\].* outside lane 3' $(BUILD)/logs/check_broken.log \
+	  || { echo "the floorplan check failed for another cause"; tail $(BUILD)/logs/check_broken.log; exit 1; }
 	@grep '^FAIL' $(BUILD)/logs/check_broken.log
 
 # EQUIVALENCE
@@ -419,7 +420,7 @@ $(SAT_BROKEN_DEF): $(PLACED_DEF) tests/cases/sat_register_moved.tcl
 check-floorplan-broken-sat: $(SAT_BROKEN_DEF)
 	@if CHECK_DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_broken_sat.log 2>&1; then \
 	  echo "the floorplan check passed a sat_q outside its slice"; exit 1; fi
-	@grep -qE '^FAIL lane_slices: .*g_lane\\?\[3\\?\]\.u_lane\.sat_q' $(BUILD)/logs/check_broken_sat.log \
+	@grep -qE '^FAIL lane_slices: 1 .*g_lane\\?\[3\\?\]\.u_lane\.sat_q.* outside lane 3' $(BUILD)/logs/check_broken_sat.log \
 	  || { echo "the floorplan check failed for another cause"; tail $(BUILD)/logs/check_broken_sat.log; exit 1; }
 	@grep '^FAIL' $(BUILD)/logs/check_broken_sat.log
 
