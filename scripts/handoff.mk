@@ -94,14 +94,16 @@ mean-arrival: $(LOAD_LAYOUT)
 	@$(call mean_arrival,$(MEAN_ARRIVAL_SS_PS),$(MEAN_ARRIVAL_FF_PS),$(MEAN_ARRIVAL_CHECKS)/layout); status=$$?; \
 	  grep -E '^(PASS|FAIL)' $(MEAN_ARRIVAL_CHECKS)/layout.log || tail -5 $(MEAN_ARRIVAL_CHECKS)/layout.log; exit $$status
 
-# The broken case is the same check against 1.1 figures 15 ps later at both corners.
+# The broken case is the same check against 1.1 figures 25 ps later at both corners. A shift of more
+# than twice the limit fails on any layout that passes the check itself; 15 ps passed a layout that
+# stood 10.2 ps late.
 MEAN_ARRIVAL_BAD := $(MEAN_ARRIVAL_CHECKS)/bad/reference_late
-mean_arrival_late = $(shell awk 'BEGIN { print $(1) + 15 }')
+mean_arrival_late = $(shell awk 'BEGIN { print $(1) + 25 }')
 
 mean-arrival-bad: $(LOAD_LAYOUT)
 	@rm -rf $(MEAN_ARRIVAL_BAD) && mkdir -p $(MEAN_ARRIVAL_BAD)
 	@if $(call mean_arrival,$(call mean_arrival_late,$(MEAN_ARRIVAL_SS_PS)),$(call mean_arrival_late,$(MEAN_ARRIVAL_FF_PS)),$(MEAN_ARRIVAL_BAD)); then \
-	  echo "the mean arrival check passed 1.1 figures 15 ps late"; exit 1; fi
+	  echo "the mean arrival check passed 1.1 figures 25 ps late"; exit 1; fi
 	@for corner in SS FF; do grep -q "^FAIL mean arrival clk $$corner: .* over the limit" $(MEAN_ARRIVAL_BAD).log \
 	  || { echo "the mean arrival check failed for another cause at $$corner"; grep '^FAIL' $(MEAN_ARRIVAL_BAD).log; exit 1; }; done
 	@grep '^FAIL' $(MEAN_ARRIVAL_BAD).log
