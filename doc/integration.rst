@@ -5,20 +5,20 @@ Nukus-DPC integration notes
 1.1 GHz. These notes give chip integration what it needs beyond the views:
 where the pins are, what the top must balance and drive, the resets, scan,
 the supplies and the routing keep-outs. Figures name the run that measured
-them. Run R07, on commit db06fa3, is the release run of version 1.0, and run
-R10, on commit 6ad51cd, that of version 1.1. Version 1.1 adds a status flag
-as an ECO on the 1.0 layout, with the same pins, outline, supplies and
-clocks, so everything below holds for both versions unless a figure says
-otherwise.
+them. Run R17, on commit @@COMMIT@@, is the release run of version 1.2.
+Version 1.2 has the function of 1.1 and gates the SRAM clocks to save power.
+It is laid out again from RTL with the outline, pins, supplies and clocks of
+1.1, and its LEF is a drop-in for the 1.1 LEF, so a top built for 1.1 takes
+the 1.2 views in place. The 1.0 and 1.1 views are rebuilt from the commit
+that the README's table of releases names.
 
 Views
 -----
 
-``make handoff`` writes the views of version 1.1 from the ECO database under
-``build/sat/handoff/``, and ``make handoff-1.0`` those of version 1.0 from the
-routed and signed-off 1.0 database under ``build/handoff/``. Each is written
-in a session of its own, so each Liberty file holds one corner, and
-``views.done`` records the layout that they came from.
+``make handoff`` writes the views of version 1.2 from the final database under
+``build/handoff/``. Each is written in a session of its own, so each Liberty
+file holds one corner, and ``views.done`` records the layout that they came
+from.
 
 ============================  =====================================================
 View                          Content
@@ -39,7 +39,10 @@ View                          Content
 ============================  =====================================================
 
 ``make load-check`` reads the views as the top will, and ``make signoff``
-runs it (section Load check).
+runs it (section Load check). ``make lef-drop-in`` compares the LEF with the
+1.1 LEF, kept in ``tools/reference/``: the outline, and every pin's name,
+order, direction, use, layer and rectangles must be the same. In run R17 they
+were.
 
 Pins
 ----
@@ -92,9 +95,13 @@ Clocks
 ------
 
 The top balances ``clk`` at its port registers to our mean arrival at the
-block's registers: 182.5 ps at SS (166.6 to 200.6 ps) and 111.9 ps at FF,
-from the clock pin (run R07). Skew at SS is 22.2 ps, and the clock-path
-transition is at most 48.1 ps at SS against a limit of 60 ps. The timing
+block's registers: 182.5 ps at SS and 111.9 ps at FF, from the clock pin, as
+measured on 1.0 (run R07) and kept by 1.1. Version 1.2 arrives at 191.3 ps
+at SS (192.5 to 209.2 ps) and 115.3 ps at FF (run R17), within the 10 ps
+that a top balanced for 1.1 absorbs, so the top keeps its 1.1 balance. Skew
+at SS is 16.7 ps, and the clock-path transition is at most 57.2 ps at SS, at
+an SRAM clock buffer, against a limit of 60 ps. The SRAM clocks are gated
+inside the block and need nothing from the top. The timing
 models hold these latencies in their arcs, so a top that times with them
 needs no latency of its own on the block's clock pin. ``ring_clk`` is
 asynchronous to ``clk``, and its ports have budgets of 2.0 ns.
@@ -141,12 +148,14 @@ functional model has no arc on it, and the shift constraints time it.
 ========  ==========================  ============  ======  =========
 Chains    Ports                       Clock         Flops   Output
 ========  ==========================  ============  ======  =========
-0 to 12   ``scan_in[i]`` to           ``clk``       355     inverted
+0 to 12   ``scan_in[i]`` to           ``clk``       356     true
           ``scan_out[i]``
-13        ``scan_in[13]`` to          ``clk``       351     inverted
+13        ``scan_in[13]`` to          ``clk``       348     true
           ``scan_out[13]``
-14, 15    ``scan_in[i]`` to           ``ring_clk``  252     true
-          ``scan_out[i]``
+14        ``scan_in[14]`` to          ``ring_clk``  254     true
+          ``scan_out[14]``
+15        ``scan_in[15]`` to          ``ring_clk``  253     inverted
+          ``scan_out[15]``
 ========  ==========================  ============  ======  =========
 
 The nine first stages of the synchronizers are not scanned.
@@ -160,10 +169,11 @@ x = 5.829 + 5.4k um). The top's straps must join every one of them where they
 leave the core at the north and south edges, since the sign-off's drop
 analysis feeds each net there.
 
-At the sustained workload the block draws 43.6 mW at 1.1 GHz and the typical
-corner, of which the five SRAMs take 30.5 mW (run R07). Its static drop is 1.51% of the
-supply (10.6 mV) against the limit of 2%, so the top's own drop to these feed
-points must stay within the other 0.49 points.
+At the sustained workload the block draws 31.8 mW at 1.1 GHz and the typical
+corner, of which the five SRAMs take 19.0 mW, 15 mW of it the fixed figure of
+3 mW a macro (run R17, against 43.6 mW for 1.1). Its static drop is 1.18% of
+the supply (8.2 mV) against the limit of 2%, so the top's own drop to these
+feed points must stay within the other 0.82 points.
 
 Routing over the block
 ----------------------
@@ -194,9 +204,13 @@ port's model figure and budget fit the period less the uncertainty, and that
 the model's port slacks agree with the block's own sign-off within 25 ps.
 
 The model leaves the 5% derate out of the block's own clock paths, which
-reach 205 ps at SS, and takes its wires from the layout's extraction rather
-than the sign-off's. Together these move a port's slack by up to about 20 ps
-at SS, so the tolerance is 25 ps. ``scan_en``, ``rst_n`` and ``ring_rst_n``
+reach 209 ps at SS, and takes its wires from the layout's extraction rather
+than the sign-off's. Together these moved a port's slack by up to 20.1 ps at
+SS on the 1.0 layout and 24.4 ps on the 1.2 layout (``tx_data[58]``, run
+R17), against the tolerance of 25 ps. The check's top balances its registers
+to the clock tree delay of the view it reads, so it cannot see a shift of
+the block's mean arrival; ``make mean-arrival`` checks that against the 1.1
+figures. ``scan_en``, ``rst_n`` and ``ring_rst_n``
 lack the arcs named in the Resets and Scan sections, and the check lists
 them with the constraint that removes them. ``make load-check-bad`` moves
 ``tx_valid`` to the east edge of a copy of the LEF, and the check must fail

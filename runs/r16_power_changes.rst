@@ -96,20 +96,22 @@ placement left them free and the floorplan check failed on them; they now
 stand with ``fin_q`` (commits a0aadee and 316efc0).
 
 ==================================  ============  ============
-Figure                              Direct hang   Taps
+Figure                              Direct hang   Taps, final
 ==================================  ============  ============
-Insertion delay at SS               223.1 ps      208.9 ps
-Skew at SS                          47.2 ps       22.8 ps
-Clock-path transition at SS         66.0 ps       56.6 ps
+Insertion delay at SS               223.1 ps      209.2 ps
+Skew at SS                          47.2 ps       16.7 ps
+Clock-path transition at SS         66.0 ps       57.2 ps
+Mean ``clk`` arrival at SS, FF      192.7 ps,     191.3 ps,
+                                    117.7 ps      115.3 ps
 SRAM pins at the tree               189.5 to      208.8 to
                                     220.2 ps      216.8 ps
 Registers at the tree               199.3 to      201.9 to
                                     219.4 ps      217.5 ps
 ==================================  ============  ============
 
-In the taps column, the insertion, skew and transition come from the routed
-trial before the ``sat_q`` columns, and the figures at the tree from the
-final layout. The sign-off of the final layout is run R17.
+The mean arrival of the direct hang, 10.2 ps after the 1.1 figure at SS,
+failed ``make mean-arrival``. The taps column is the final layout, with the
+``sat_q`` columns, whose sign-off is run R17.
 
 Stage centres
 -------------

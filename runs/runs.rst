@@ -46,6 +46,31 @@ R14    76abe62      1.1 sign-off     +32.5    0       +11.0   115 (final       0
                     (PASS), against                           placement)
                     the incremental
                     synthesis
+R15    a009fb3      folded 1.1,      +22.3    0       +11.5   56 / 68 (final   0      31,370  4,783 um2
+                    sign-off (FAIL:                           placement)
+                    record only),
+                    43.0 mW
+R16    94088ad      SRAM gates,      +22.3    0       +11.1   83 first         n/a    31,965  not kept
+                    power 31.7 mW
+R16    a40f626      hold margin 4    +29.4    0       +6.6    85 / 76 (final   n/a    30,451  not kept
+                    ps, power                                 placement)
+                    31.6 mW
+R16    (trial)      stage centres    n/a      n/a     n/a     1,246 / 1,080    n/a    n/a     n/a
+                    spread, global                            (final
+                    route; dropped                            placement)
+R16    1938573      SRAM buffers     +25.7    0       +5.8    79 (final        0      30,542  4,748 um2
+                    in slew;                                  placement)
+                    sign-off (FAIL:
+                    record), own
+                    checks: clock
+                    slew 66 ps,
+                    mean arrival
+                    +10.2 ps
+R17    fb76ee3      1.2 sign-off     +30.9    0       +6.2    117 first, 57    0      29,853  4,671 um2
+                    (PASS), 31.8                              before detailed
+                    mW                                        routing, 82
+                                                              (final
+                                                              placement)
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -72,3 +97,8 @@ the time-outs.
 R14 rebuilt both versions from a clean checkout with the incremental
 synthesis of the patched RTL as the reference of the 1.1 sign-off, and ran
 the release bars of both configurations on that build.
+R15 is the folded design of release 1.2 through the unchanged flow, the
+baseline of the power split. The R16 rows are the power changes, each on a
+layout of its own: power, slack and clocks were read by sign-off runs limited
+to those checks, except the last row, which ran the whole sign-off and the
+own checks. R17 is the release run of 1.2 from a clean checkout.
