@@ -4,8 +4,8 @@ Nukus-DPC interface
 This document lists what is seen at the ports and registers of ``nukus_dpc``,
 and the outcome wherever two requests can meet on one address or resource.
 Cycle numbering and the arithmetic are those of the Nukus-DPC
-specification. It describes version 1.1, which adds the saturation status to
-version 1.0.
+specification. It describes version 1.2, whose ports and registers are those
+of version 1.1, which added the saturation status to version 1.0.
 
 Ports
 -----
