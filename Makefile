@@ -425,12 +425,19 @@ check-floorplan-broken-sat: $(SAT_BROKEN_DEF)
 	@grep '^FAIL' $(BUILD)/logs/check_broken_sat.log
 
 # The broken netlist holds the saturation flag (QN back to D, with the inversion that QN gives), and
-# the equivalence proof must fail on it.
+# the equivalence proof must fail on it. The proof's recipe spans several lines, so the broken case
+# runs it through make.
 EQUIV_BAD := $(BUILD)/equiv_bad
+EQUIV_FOLDER ?= $(EQUIV_BAD)/run
+EQUIV_INPUT ?= $(EQUIV_BAD)/netlist.v
+.PHONY: equiv-run
+equiv-run: $(NETLIST)
+	$(call run_equiv,$(EQUIV_FOLDER),$(EQUIV_INPUT),$(BUILD)/synth/stages)
+
 equiv-bad: $(EQUIV_NETLIST) $(NETLIST) tests/cases/flag_held.py
 	@mkdir -p $(EQUIV_BAD)
 	python3 tests/cases/flag_held.py $(EQUIV_NETLIST) $(EQUIV_BAD)/netlist.v
-	@if ( $(call run_equiv,$(EQUIV_BAD)/run,$(EQUIV_BAD)/netlist.v,$(BUILD)/synth/stages) ) > $(EQUIV_BAD)/make.log 2>&1; then \
+	@if $(MAKE) --no-print-directory equiv-run > $(EQUIV_BAD)/make.log 2>&1; then \
 	  echo "equivalence passed a held saturation flag"; exit 1; fi
 	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD)/run/equiv.log || { echo "equivalence failed for another cause"; tail -5 $(EQUIV_BAD)/make.log; exit 1; }
 	@grep -o 'Verdict: [A-Z-]*' $(EQUIV_BAD)/run/equiv.log | tail -1
