@@ -364,7 +364,7 @@ patched bench (``+test=NAME``).
        they are placed.
      - The floorplan check and its broken copy with lane 3's ``sat_q`` in
        lane 4's slice (``make check-floorplan-broken-sat``); runs R09 and
-       R17. Since 1.2 the check reads the DEF of detailed placement, which
+       R18. Since 1.2 the check reads the DEF of detailed placement, which
        holds no fill.
 
 Review of the power recovery
@@ -417,7 +417,7 @@ changed.
        registers' arrivals, and the macro clock step takes the gated pin.
      - ``make check-clock-tree``: the clock-path transition at SS, TT and FF
        and the skew over every register and SRAM clock pin, on the 1.2
-       layout (runs R16 and R17)
+       layout (runs R16 and R18)
    * - P4
      - The integration notes tell the top to balance its port registers to
        the block's mean ``clk`` arrival, 182.5 ps at SS and 111.9 ps at FF.

@@ -5,7 +5,7 @@ Nukus-DPC integration notes
 1.1 GHz. These notes give chip integration what it needs beyond the views:
 where the pins are, what the top must balance and drive, the resets, scan,
 the supplies and the routing keep-outs. Figures name the run that measured
-them. Run R17, on commit @@COMMIT@@, is the release run of version 1.2.
+them. Run R18, on commit 11d4f54, is the release run of version 1.2.
 Version 1.2 has the function of 1.1 and gates the SRAM clocks to save power.
 It is laid out again from RTL with the outline, pins, supplies and clocks of
 1.1, and its LEF is a drop-in for the 1.1 LEF, so a top built for 1.1 takes
@@ -41,7 +41,7 @@ View                          Content
 ``make load-check`` reads the views as the top will, and ``make signoff``
 runs it (section Load check). ``make lef-drop-in`` compares the LEF with the
 1.1 LEF, kept in ``tools/reference/``: the outline, and every pin's name,
-order, direction, use, layer and rectangles must be the same. In run R17 they
+order, direction, use, layer and rectangles must be the same. In run R18 they
 were.
 
 Pins
@@ -97,7 +97,7 @@ Clocks
 The top balances ``clk`` at its port registers to our mean arrival at the
 block's registers: 182.5 ps at SS and 111.9 ps at FF, from the clock pin, as
 measured on 1.0 (run R07) and kept by 1.1. Version 1.2 arrives at 191.3 ps
-at SS (192.5 to 209.2 ps) and 115.3 ps at FF (run R17), within the 10 ps
+at SS (192.5 to 209.2 ps) and 115.3 ps at FF (run R18), within the 10 ps
 that a top balanced for 1.1 absorbs, so the top keeps its 1.1 balance. Skew
 at SS is 16.7 ps, and the clock-path transition is at most 57.2 ps at SS, at
 an SRAM clock buffer, against a limit of 60 ps. The SRAM clocks are gated
@@ -171,7 +171,7 @@ analysis feeds each net there.
 
 At the sustained workload the block draws 31.8 mW at 1.1 GHz and the typical
 corner, of which the five SRAMs take 19.0 mW, 15 mW of it the fixed figure of
-3 mW a macro (run R17, against 43.6 mW for 1.1). Its static drop is 1.18% of
+3 mW a macro (run R18, against 43.6 mW for 1.1). Its static drop is 1.18% of
 the supply (8.2 mV) against the limit of 2%, so the top's own drop to these
 feed points must stay within the other 0.82 points.
 
@@ -207,7 +207,7 @@ The model leaves the 5% derate out of the block's own clock paths, which
 reach 209 ps at SS, and takes its wires from the layout's extraction rather
 than the sign-off's. Together these moved a port's slack by up to 20.1 ps at
 SS on the 1.0 layout and 24.4 ps on the 1.2 layout (``tx_data[58]``, run
-R17), against the tolerance of 25 ps. The check's top balances its registers
+R18), against the tolerance of 25 ps. The check's top balances its registers
 to the clock tree delay of the view it reads, so it cannot see a shift of
 the block's mean arrival; ``make mean-arrival`` checks that against the 1.1
 figures. ``scan_en``, ``rst_n`` and ``ring_rst_n``

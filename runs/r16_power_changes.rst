@@ -111,7 +111,7 @@ Registers at the tree               199.3 to      201.9 to
 
 The mean arrival of the direct hang, 10.2 ps after the 1.1 figure at SS,
 failed ``make mean-arrival``. The taps column is the final layout, with the
-``sat_q`` columns, whose sign-off is run R17.
+``sat_q`` columns, whose sign-off is run R18.
 
 Stage centres
 -------------

@@ -68,8 +68,14 @@ R16    1938573      SRAM buffers     +25.7    0       +5.8    79 (final        0
                     +10.2 ps
 R17    fb76ee3      1.2 sign-off     +30.9    0       +6.2    117 first, 57    0      29,853  4,671 um2
                     (PASS), 31.8                              before detailed
-                    mW                                        routing, 82
-                                                              (final
+                    mW; own check                             routing, 82
+                    equiv-bad                                 (final
+                    failed by its                             placement)
+                    recipe
+R18    11d4f54      1.2 release      +30.9    0       +6.2    117 first, 57    0      29,853  4,671 um2
+                    run, sign-off                             before detailed
+                    (PASS), 31.8                              routing, 82
+                    mW                                        (final
                                                               placement)
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
@@ -101,4 +107,6 @@ R15 is the folded design of release 1.2 through the unchanged flow, the
 baseline of the power split. The R16 rows are the power changes, each on a
 layout of its own: power, slack and clocks were read by sign-off runs limited
 to those checks, except the last row, which ran the whole sign-off and the
-own checks. R17 is the release run of 1.2 from a clean checkout.
+own checks. R17 built 1.2 from a clean checkout and passed the sign-off, but
+one own check failed by an error in its own recipe; R18, from a clean
+checkout of the commit that mends it, is the release run of 1.2.
