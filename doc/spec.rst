@@ -624,8 +624,9 @@ against 43.6 mW for version 1.1.
 
 The saving comes from the SRAM clock pins. Their Liberty charges 1.345 pJ on
 every clock edge, 2.96 mW a macro at 1.1 GHz, and the macros are idle in most
-cycles of the workload. The standard cells give up their hold buffers that
-served only the flow's margin (*Clocking* and the run records).
+cycles of the workload. The standard cells give up the hold buffers that
+served only the flow's hold margin, which is 4 ps since version 1.2. Version
+1.2 draws 31.8 mW (run R18).
 
 Port budgets
 ------------
