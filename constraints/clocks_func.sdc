@@ -1,5 +1,6 @@
 # CORE CLOCK
-create_clock -name clk -period 909 [get_ports clk]
+# The period comes from period.sdc.
+create_clock -name clk -period $::core_period_ps [get_ports clk]
 
 # RING CLOCK
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]

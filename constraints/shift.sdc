@@ -1,5 +1,6 @@
 set constraints [file dirname [info script]]
 
+source $constraints/period.sdc
 source $constraints/clocks_shift.sdc
 source $constraints/derates.sdc
 

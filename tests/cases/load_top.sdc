@@ -2,7 +2,7 @@
 # Both are ideal. The timer takes the block's clock pin ahead of the ideal edge by the clock tree
 # delay of its view, so the top's registers are balanced to the block's. The check sets the clocks'
 # transition to what sign-off saw at the block's clock pins.
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
