@@ -8,7 +8,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 include tools/tools.mk
 
-.PHONY: all hold-probe layout-picture congestion-map check-floorplan-broken-sat equiv-bad synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
+.PHONY: all period-probe hold-probe layout-picture congestion-map check-floorplan-broken-sat equiv-bad synth floorplan place def cts route eco gds handoff handoff-check signoff signoff-run check-floorplan check-floorplan-broken equiv early picture flow-ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -209,6 +209,26 @@ hold-probe: $(ROUTED)
 	STAGE_IN=$(ROUTED) STAGE_OUT=$(BUILD)/hold_probe.odb STAGE_REPORTS=$(BUILD)/reports/hold_probe FAST_LIBS="$(FAST_LIBS)" \
 	  $(LAYOUT) -log $(BUILD)/logs/hold_probe.log flow/hold_probe.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/hold_probe.log; exit 1; }
 	@cat $(BUILD)/reports/hold_probe/hold_probe.rpt
+
+# PERIOD PROBE
+# A layout timed at SS at another core period in both modes, in sessions that write nothing: the
+# setup endpoints below PROBE_SLACK_PS by unit and register, with a histogram. By default the routed
+# layout with the sign-off's extracted parasitics; PROBE_SPEF= estimates the wires instead.
+PROBE_PERIOD_PS ?= 800
+PROBE_SLACK_PS ?= 50
+PROBE_LAYOUT ?= $(ROUTED)
+PROBE_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+PROBE_REPORTS ?= $(BUILD)/reports/period_probe
+.PHONY: period-probe
+period-probe:
+	@mkdir -p $(PROBE_REPORTS) $(BUILD)/logs
+	@for mode in func shift; do \
+	  STAGE_IN=$(PROBE_LAYOUT) STAGE_OUT=/dev/null STAGE_REPORTS=$(PROBE_REPORTS) FLOW_SDC=constraints/$$mode.sdc \
+	  PROBE_PERIOD_PS=$(PROBE_PERIOD_PS) PROBE_SLACK_PS=$(PROBE_SLACK_PS) PROBE_SPEF=$(PROBE_SPEF) \
+	    $(LAYOUT) -log $(BUILD)/logs/period_probe_$$mode.log flow/period_probe.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/period_probe_$$mode.log; exit 1; }; \
+	  head -3 $(PROBE_REPORTS)/period_probe_$$mode.rpt; \
+	done
 
 # The README's picture: the final layout with its cells coloured by unit, drawn from the DEF and
 # committed with this rule.
