@@ -231,6 +231,63 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# MEAN ARRIVAL
+# The top balances its port registers to the mean clk arrival of release 1.1 (integration notes,
+# section Clocks), and the block must stay within 10 ps of it at SS and FF. A tree that comes out
+# late has its levels moved to the SLVT twins of their buffers, one whole level at a time from the
+# root, which takes every register earlier alike and keeps the skew. The constraints are read again
+# behind each move, since the port budgets follow the mean.
+proc tree_levels {} {
+  set levels {}
+  set nets [list [[$::block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set level {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend level $inst
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set nets $next
+  }
+  return $levels
+}
+
+proc mean_arrival_report {label} {
+  puts $::report [format "%-24s slow %.1f ps, fast %.1f ps" $label \
+    [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+}
+
+set report [open $reports/mean_arrival.rpt w]
+mean_arrival_report "tree as built"
+set depth 0
+foreach level [tree_levels] {
+  if {[mean_clock_arrival clk slow] <= $mean_arrival_target + $mean_arrival_allowance} break
+  foreach inst $level {
+    set master [[$inst getMaster] getName]
+    replace_cell $inst [regsub {_L$} $master _SL]
+  }
+  incr depth
+  estimate_parasitics -placement
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  mean_arrival_report "level $depth in SLVT ([llength $level])"
+}
+close $report
+set mean_arrival [mean_clock_arrival clk slow]
+if {abs($mean_arrival - $mean_arrival_target) > $mean_arrival_allowance} {
+  error [format "mean clk arrival at SS %.1f ps, more than %.1f ps from the aim of %.1f ps" \
+    $mean_arrival $mean_arrival_allowance $mean_arrival_target]
+}
+
 # REPAIR
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

@@ -93,6 +93,10 @@ set sram_tap_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}   ;# inputs of 0.5 an
 set sram_register_delay 1.0          ;# ps the SRAM clocks may add to the latest register
 set clock_max_skew 40
 set clock_max_slew 50                ;# at SS, under the constraints' 60 ps
+# The tree's estimate of the mean clk arrival at SS read 7.0 ps under the sign-off's figure on the
+# same routed layout (run R21), so it aims 7 ps under the middle of the window, 187 ps.
+set mean_arrival_target 180.0
+set mean_arrival_allowance 4.0
 
 # The hold margin comes on top of the constraints' 8 ps of hold uncertainty. At 10 ps, 982 endpoints
 # of the folded layout took hold buffers although they had 5 to 10 ps of slack without them.
