@@ -30,6 +30,8 @@ corner_libs = $(foreach vt,$(VTS),\
 
 export PLATFORM_DIR THREADS TAPS
 export SLOW_LIBS := $(strip $(call corner_libs,SS))
+# Synthesis maps to LVT alone, so that SLVT enters only where repair finds a failing path.
+export SYNTH_LIBS := $(filter-out %_SLVT_%,$(SLOW_LIBS))
 export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 export RTL_FILES := $(RTL)
@@ -63,7 +65,7 @@ endef
 
 # SYNTHESIS
 NETLIST := $(BUILD)/synth/$(DESIGN).v
-$(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl,TAPS=$(TAPS) $(SLOW_LIBS)))
+$(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl,TAPS=$(TAPS) $(SYNTH_LIBS)))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD)/synth $(BUILD)/logs
