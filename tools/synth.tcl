@@ -1,7 +1,7 @@
 lassign $argv netlist stages reports
 
 source flow/settings.tcl
-set libs $::env(SLOW_LIBS)
+set libs $::env(SYNTH_LIBS)
 
 set_thread_count $::env(THREADS)
 
