@@ -67,8 +67,9 @@ set slice_registers {
   coef_q      0 10
   prod_q      1 22
   hist_q      1 16
-  sum_q       2 24
-  carry_q     2 24
+  sum_q       2 9
+  carry_q     2 9
+  low_q       2 9
   fin_q       3 16
   sat_q       3 1
   out_q       4 16

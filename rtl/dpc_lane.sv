@@ -16,6 +16,7 @@ module dpc_lane #(
 );
 
   localparam int WIDTH = 25;
+  localparam int SPLIT = 16;      // sum bits below this are added in the carry-save stage
   localparam int OPERANDS = TAPS + 1;
   localparam int LEVELS = OPERANDS - 2;
 
@@ -23,10 +24,11 @@ module dpc_lane #(
   logic [TAPS-1:0][9:0]       coef_q;
   logic [TAPS-1:0][21:0]      prod_q;
   logic [15:0]                hist_q;
-  logic [WIDTH-1:1]           sum_q;      // bit 0 cannot reach the result
-  logic [WIDTH-1:1]           carry_q;
-  logic [15:0]                fin_q;
-  logic                       sat_q;      // fin_q was clamped
+  logic [WIDTH-1:SPLIT]       sum_q;
+  logic [WIDTH-1:SPLIT]       carry_q;
+  logic [SPLIT-8:0]           low_q;      // sum bits 15 to 8 and the carry into bit 16
+  logic [15:0]                fin_q;      // rounded sum, not yet clamped
+  logic                       sat_q;      // fin_q is to be clamped
   logic [15:0]                out_q;
   logic [4:0]                 valid_q;    // one bit per stage
 
@@ -108,30 +110,39 @@ module dpc_lane #(
                           | (second[WIDTH-2:0] & third[WIDTH-2:0]);
   end
 
-  always_ff @(posedge clk) begin
-    sum_q <= level_sum[LEVELS-1][WIDTH-1:1];
-    carry_q <= level_carry[LEVELS-1];
-  end
+  // The low bits are added here, and of bits 7 and below only the carry goes on. Bit 0 cannot reach the result.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SPLIT-1:0] low_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // FINAL ADD, ROUNDING AND SATURATION
-  logic [16:0] rounded;
-  logic        overflow;
-  logic [15:0] result;
-
-  assign rounded = 17'((sum_q + carry_q) >> 7);
-  assign overflow = rounded[16] ^ rounded[15];
-  assign result = overflow ? {rounded[16], {15{~rounded[16]}}} : rounded[15:0];
+  assign low_sum = level_sum[LEVELS-1][SPLIT-1:1] + level_carry[LEVELS-1][SPLIT-1:1];
 
   always_ff @(posedge clk) begin
-    fin_q <= result;
-    sat_q <= overflow;
+    sum_q <= level_sum[LEVELS-1][WIDTH-1:SPLIT];
+    carry_q <= level_carry[LEVELS-1][WIDTH-1:SPLIT];
+    low_q <= low_sum[SPLIT-1:7];
   end
 
-  // OUTPUT STAGE
+  // FINAL ADD AND ROUNDING
+  logic [WIDTH-SPLIT-1:0] high;
+  logic [16:0]            rounded;
+
+  assign high = sum_q + carry_q + (WIDTH-SPLIT)'(low_q[SPLIT-8]);
+  assign rounded = {high, low_q[SPLIT-9:0]};
+
+  always_ff @(posedge clk) begin
+    fin_q <= rounded[15:0];
+    sat_q <= rounded[16] ^ rounded[15];
+  end
+
+  // OUTPUT STAGE AND SATURATION
+  // A clamped sample takes the sign that fin_q lost in the overflow, the inverse of its bit 15.
   // Reset clears out_q along with valid_q to keep the output at zero whenever it is not valid.
   always_ff @(posedge clk) begin
     if (rst || !valid_q[3]) begin
       out_q <= '0;
+    end else if (sat_q) begin
+      out_q <= {~fin_q[15], {15{fin_q[15]}}};
     end else begin
       out_q <= fin_q;
     end
