@@ -328,6 +328,12 @@ FILTER_TAPS := 2 3 4
 
 .PHONY: bench bench-four-state sram-enable-bad filter-compare filter-compare-bad filter-clip-bad take-bad bench-random ci
 
+# The workload runs at the core period of 800 ps. Every other run of the bench keeps 909 ps, as the
+# sign-off runs them (specification, section Verification).
+CORE_PERIOD_NS := 0.8
+BENCH_PERIOD_NS := 0.909
+run_period = $$(case $(1) in workload) echo $(CORE_PERIOD_NS);; *) echo $(BENCH_PERIOD_NS);; esac)
+
 bench:
 	@mkdir -p $(VERIFY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/bench > $(VERIFY)/bench.log 2>&1 \
@@ -349,23 +355,25 @@ $(VERIFY)/bench.f: $(RTL) $(wildcard models/*.sv) tb/dpc_model_pkg.sv tb/nukus_d
 	@mkdir -p $(@D)
 	printf '%s\n' models/*.sv $(RTL) tb/dpc_model_pkg.sv tb/nukus_dpc_tb.sv > $@
 
+# Every run is made, and the target fails at the end if one of them failed.
 bench-random: $(VERIFY)/bench.f
-	@for run in $(BENCH_RUNS); do for seed in 1 2; do \
-	  $(call simulate_random,$<,nukus_dpc_tb,$$seed,+test=$$run +seed=$$seed,$(VERIFY)/random_$$run.$$seed.log); \
-	  tail -1 $(VERIFY)/random_$$run.$$seed.log | grep -q '^BENCH PASS' || { echo "$$run from random start $$seed failed"; tail -3 $(VERIFY)/random_$$run.$$seed.log; exit 1; }; \
-	  echo "$$run from random start $$seed: BENCH PASS"; \
-	done; done
+	@failed=0; for run in $(BENCH_RUNS); do for seed in 1 2; do \
+	  $(call simulate_random,$<,nukus_dpc_tb,$$seed,+test=$$run +seed=$$seed +period_ns=$(call run_period,$$run),$(VERIFY)/random_$$run.$$seed.log); \
+	  if tail -1 $(VERIFY)/random_$$run.$$seed.log | grep -q '^BENCH PASS'; then echo "$$run from random start $$seed: BENCH PASS"; \
+	  else echo "$$run from random start $$seed failed"; tail -3 $(VERIFY)/random_$$run.$$seed.log; failed=$$((failed+1)); fi; \
+	done; done; test $$failed -eq 0
 
-# Every run of the bench in the simulator's four-state mode, as the sign-off runs them in two states.
+# Every run of the bench in the simulator's four-state mode, as the sign-off runs them in two states. All
+# runs are made before the target fails.
 FOUR_STATE_RUNS := workload min_interval set_change set_change_adapt voids core_reset ring_reset both_resets config random:2 random:3 \
   $(SAT_RUNS) saturation
 
 bench-four-state: $(VERIFY)/bench_sram.f
-	@for entry in $(FOUR_STATE_RUNS); do run=$${entry%%:*}; seed=1; case $$entry in *:*) seed=$${entry#*:};; esac; \
-	  $(call simulate,$<,nukus_dpc_tb,,+test=$$run +seed=$$seed +sram_rule,$(VERIFY)/four_state_$$run.$$seed.log); \
-	  tail -1 $(VERIFY)/four_state_$$run.$$seed.log | grep -q '^BENCH PASS' || { echo "$$run seed $$seed failed in four states"; tail -3 $(VERIFY)/four_state_$$run.$$seed.log; exit 1; }; \
-	  echo "$$run seed $$seed in four states: BENCH PASS"; \
-	done
+	@failed=0; for entry in $(FOUR_STATE_RUNS); do run=$${entry%%:*}; seed=1; case $$entry in *:*) seed=$${entry#*:};; esac; \
+	  $(call simulate,$<,nukus_dpc_tb,,+test=$$run +seed=$$seed +sram_rule +period_ns=$(call run_period,$$run),$(VERIFY)/four_state_$$run.$$seed.log); \
+	  if tail -1 $(VERIFY)/four_state_$$run.$$seed.log | grep -q '^BENCH PASS'; then echo "$$run seed $$seed in four states: BENCH PASS"; \
+	  else echo "$$run seed $$seed failed in four states"; tail -3 $(VERIFY)/four_state_$$run.$$seed.log; failed=$$((failed+1)); fi; \
+	done; test $$failed -eq 0
 
 # The SRAM enable rule needs the watch, which the bench of design.json may not hold, so the four-state runs
 # take a list of their own. The broken copy holds the chip enable of u_tx_ram0 high, and the rule must fail.
@@ -377,7 +385,7 @@ sram-enable-bad: $(VERIFY)/bench_sram.f
 	sed "s/\.ce    (tx_ce\[0\]),/.ce    (1'b1),/" rtl/nukus_dpc.sv > $(VERIFY)/bad/nukus_dpc.sv
 	@cmp -s rtl/nukus_dpc.sv $(VERIFY)/bad/nukus_dpc.sv && { echo "the enable of u_tx_ram0 was not found"; exit 1; } || true
 	sed 's|^rtl/nukus_dpc.sv|$(VERIFY)/bad/nukus_dpc.sv|' $< > $(VERIFY)/bad/bench_sram.f
-	@$(call simulate,$(VERIFY)/bad/bench_sram.f,nukus_dpc_tb,,+test=workload +sram_rule,$(VERIFY)/bad/sram.log) || true
+	@$(call simulate,$(VERIFY)/bad/bench_sram.f,nukus_dpc_tb,,+test=workload +sram_rule +period_ns=$(CORE_PERIOD_NS),$(VERIFY)/bad/sram.log) || true
 	@if tail -1 $(VERIFY)/bad/sram.log | grep -q '^BENCH PASS'; then echo "the bench passed u_tx_ram0 enabled in every cycle"; exit 1; fi
 	@if grep -q 'no watch reports' $(VERIFY)/bad/sram.log; then echo "the watch did not report the pins"; exit 1; fi
 	@grep -q '^MISMATCH sram.* u_tx_ram0 ' $(VERIFY)/bad/sram.log || { echo "the bench failed for another cause"; tail -3 $(VERIFY)/bad/sram.log; exit 1; }
@@ -426,7 +434,7 @@ take-bad: $(VERIFY)/bench.f
 	sed 's/end else if (st_clip) begin/end else if (st_clip \&\& !(cfg_take \&\& cfg_hold_q.sat_clear)) begin/' rtl/dpc_ring.sv > $(VERIFY)/bad/dpc_ring.sv
 	@cmp -s rtl/dpc_ring.sv $(VERIFY)/bad/dpc_ring.sv && { echo "the set of the saturation flag was not found"; exit 1; } || true
 	sed 's|^rtl/dpc_ring.sv|$(VERIFY)/bad/dpc_ring.sv|' $< > $(VERIFY)/bad/take.f
-	@$(call simulate,$(VERIFY)/bad/take.f,nukus_dpc_tb,,+test=sat_take,$(VERIFY)/bad/take.log) || true
+	@$(call simulate,$(VERIFY)/bad/take.f,nukus_dpc_tb,,+test=sat_take +period_ns=$(BENCH_PERIOD_NS),$(VERIFY)/bad/take.log) || true
 	@if tail -1 $(VERIFY)/bad/take.log | grep -q '^BENCH PASS'; then echo "the bench passed a clear that wins over a clip"; exit 1; fi
 	@grep -q '^MISMATCH register.*SATURATED' $(VERIFY)/bad/take.log || { echo "the bench failed for another cause"; tail -3 $(VERIFY)/bad/take.log; exit 1; }
 	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/take.log

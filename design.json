@@ -19,7 +19,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
     {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -33,17 +33,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=min_interval",
-      "+test=set_change",
-      "+test=set_change_adapt",
-      "+test=voids",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_resets",
-      "+test=config",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=saturation"
+      "+test=min_interval +period_ns=0.909",
+      "+test=set_change +period_ns=0.909",
+      "+test=set_change_adapt +period_ns=0.909",
+      "+test=voids +period_ns=0.909",
+      "+test=core_reset +period_ns=0.909",
+      "+test=ring_reset +period_ns=0.909",
+      "+test=both_resets +period_ns=0.909",
+      "+test=config +period_ns=0.909",
+      "+test=random +seed=2 +period_ns=0.909",
+      "+test=random +seed=3 +period_ns=0.909",
+      "+test=saturation +period_ns=0.909"
     ]
   },
   "spec": "doc/spec.rst",

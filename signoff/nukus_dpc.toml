@@ -245,32 +245,34 @@ reason = "status held by the core while status_ack_q is high, taken by the ring'
 
 # SRAM ENABLE RULE
 # The bench of design.json may not reach inside the design, so this build of it adds a watch bound into
-# each SRAM model, and every run then checks the chip enables against the specification's rule.
+# each SRAM model, and every run then checks the chip enables against the specification's rule. As in
+# design.json, only the workload runs at the core period, and every other run puts the bench's 909 ps
+# ahead of it (specification, section Verification).
 [[extra_bench]]
 top = "nukus_dpc_tb"
 files = ["tb/dpc_model_pkg.sv", "tb/nukus_dpc_tb.sv", "tb/dpc_sram_watch.sv"]
 plusargs = [
   "+test=workload +sram_rule",
-  "+test=min_interval +sram_rule",
-  "+test=set_change +sram_rule",
-  "+test=set_change_adapt +sram_rule",
-  "+test=voids +sram_rule",
-  "+test=core_reset +sram_rule",
-  "+test=ring_reset +sram_rule",
-  "+test=both_resets +sram_rule",
-  "+test=config +sram_rule",
-  "+test=random +seed=2 +sram_rule",
-  "+test=random +seed=3 +sram_rule",
-  "+test=sat_lanes +sram_rule",
-  "+test=sat_limits +sram_rule",
-  "+test=sat_gaps +sram_rule",
-  "+test=sat_step +sram_rule",
-  "+test=sat_flight +sram_rule",
-  "+test=sat_refresh +sram_rule",
-  "+test=sat_ring_reset +sram_rule",
-  "+test=sat_core_reset +sram_rule",
-  "+test=sat_off +sram_rule",
-  "+test=sat_take +sram_rule",
+  "+test=min_interval +sram_rule +period_ns=0.909",
+  "+test=set_change +sram_rule +period_ns=0.909",
+  "+test=set_change_adapt +sram_rule +period_ns=0.909",
+  "+test=voids +sram_rule +period_ns=0.909",
+  "+test=core_reset +sram_rule +period_ns=0.909",
+  "+test=ring_reset +sram_rule +period_ns=0.909",
+  "+test=both_resets +sram_rule +period_ns=0.909",
+  "+test=config +sram_rule +period_ns=0.909",
+  "+test=random +seed=2 +sram_rule +period_ns=0.909",
+  "+test=random +seed=3 +sram_rule +period_ns=0.909",
+  "+test=sat_lanes +sram_rule +period_ns=0.909",
+  "+test=sat_limits +sram_rule +period_ns=0.909",
+  "+test=sat_gaps +sram_rule +period_ns=0.909",
+  "+test=sat_step +sram_rule +period_ns=0.909",
+  "+test=sat_flight +sram_rule +period_ns=0.909",
+  "+test=sat_refresh +sram_rule +period_ns=0.909",
+  "+test=sat_ring_reset +sram_rule +period_ns=0.909",
+  "+test=sat_core_reset +sram_rule +period_ns=0.909",
+  "+test=sat_off +sram_rule +period_ns=0.909",
+  "+test=sat_take +sram_rule +period_ns=0.909",
 ]
 
 # SRAM CLOCK EDGES
@@ -283,6 +285,6 @@ top = "nukus_dpc_tb"
 files = ["tb/dpc_model_pkg.sv", "tb/nukus_dpc_tb.sv", "tests/dpc_sram_edge_check.sv"]
 plusargs = [
   "+test=workload",
-  "+test=set_change",
-  "+test=config",
+  "+test=set_change +period_ns=0.909",
+  "+test=config +period_ns=0.909",
 ]
