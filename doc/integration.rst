@@ -121,11 +121,11 @@ assertion and release alike.
 ================  =================  ==============================================
 Reset             Minimum length     Alone, it
 ================  =================  ==============================================
-``rst_n``         24 ``clk`` cycles  Clears the filter, the LMS engine, the active
-                  (21.8 ns)          set and the core's copy of the configuration,
-                                     holds ``dac_*`` and the sequencing outputs at
-                                     zero and ignores ``tx_*``, ``fb_*`` and
-                                     ``seq_*``. The ring node then sends the
+``rst_n``         26 ``clk`` cycles  Clears the filter, the LMS engine, the active
+                  (20.8 ns) at       set and the core's copy of the configuration,
+                  1.25 GHz, and 24   holds ``dac_*`` and the sequencing outputs at
+                  (21.8 ns) at       zero and ignores ``tx_*``, ``fb_*`` and
+                  1.1 GHz            ``seq_*``. The ring node then sends the
                                      configuration again. SRAM contents are kept.
 ``ring_rst_n``    8 ``ring_clk``     Clears the ring registers and holds
                   cycles (32 ns)     ``ring_out_valid`` at 0. The core then gets the

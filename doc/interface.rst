@@ -39,6 +39,11 @@ Port                        Dir    Width   Clock     Function
 ``scan_out``                out    C       both      Scan chain outputs
 ==========================  =====  ======  ========  =====================================
 
+``rst_n`` must stay low for at least 26 ``clk`` cycles (20.8 ns) at 1.25 GHz,
+and 24 cycles (21.8 ns) at 1.1 GHz, as the specification derives in its
+section Core reset. ``ring_rst_n`` must stay low for at least 8 ``ring_clk``
+cycles.
+
 C, the number of scan chains, is set in the top module (``SCAN_CHAINS``).
 Before scan insertion the scan outputs are tied low. All outputs are driven
 from registers, except ``scan_out`` in shift mode.

@@ -382,9 +382,29 @@ flop has an asynchronous reset, because the ASAP7 scan flop has none.
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` must stay low for at least 24 ``clk`` cycles (21.8 ns), which spans
-five ``ring_clk`` cycles, so that the ring node sees the core in reset and
-returns its handshakes to idle.
+``rst_n`` must stay low for at least 26 ``clk`` cycles (20.8 ns) at 1.25 GHz,
+and for at least 24 cycles (21.8 ns) at 1.1 GHz.
+
+The minimum comes from the crossings. The core's ready flag
+(``u_ring.core_ready_q``) is low while the core is in reset, and before the
+core leaves reset the ring node must see the flag low and drop its requests,
+and the core's synchronizers must see those requests low. The handshakes are
+then idle on both sides when the core starts again. This takes up to five
+``ring_clk`` cycles (20 ns) after the flag falls:
+
+* up to one cycle until the first ring edge, and one more when that edge
+  samples the flag as it changes;
+* one cycle through the second stage of the ring node's synchronizer, and
+  one for the requests to fall;
+* three ``clk`` edges through the core's synchronizers, 2.4 ns at 1.25 GHz
+  and 2.7 ns at 1.1 GHz, which fit in a fifth ring cycle.
+
+The flag falls on the third ``clk`` edge after the pin falls and rises on the
+third edge after it rises, so it is low for as many cycles as the pin, less
+one where the core's reset synchronizer samples the pin as it changes. A
+reset of L cycles therefore needs L - 1 cycles of at least 20 ns. At 800 ps
+that is 25 cycles (20.0 ns), so L = 26. At 909 ps it is 23 cycles (20.9 ns),
+so L = 24. Note that the 24 cycles of 1.1 GHz last only 19.2 ns at 800 ps.
 
 During a core reset and after it:
 
@@ -660,6 +680,49 @@ Every input port is driven by ``BUFx4f_ASAP7_75t_L``, and every output port
 drives 4 fF, a short wire into one neighbouring flop. Every port is
 registered directly inside the block, so the budgets leave most of the cycle
 for the wire from the pin to its register.
+
+Verification
+------------
+
+The bench of version 1.1 checks every output against the reference model,
+and it stays unchanged for the 1.25 GHz grade. It was written for a 909 ps
+core clock, and three of its figures hold at that period only:
+
+* it counts the status copy's age of 20 ``ring_clk`` cycles as 92 ``clk``
+  cycles, where 800 ps needs 100;
+* its core resets last 24 cycles, which is 19.2 ns at 800 ps and shorter
+  than the minimum above;
+* its take-edge run needs 4,000 ``clk`` cycles to line up with 909
+  ``ring_clk`` cycles.
+
+At 909 ps the ring edges also move through every phase of the core clock in
+the course of a run. At 800 ps a ring cycle is exactly five core cycles, so
+every ring edge keeps one phase to the core edges and a run would see the
+crossings at that phase only.
+
+We therefore run only the workload at 800 ps, which gives the power and the
+throughput at the clock of the speed grade. Every other run, in the bench
+and in its extra builds, keeps 909 ps. Its plusargs carry
+``+period_ns=0.909`` ahead of the core period that the sign-off adds last,
+because the bench takes the first value that it finds. The Makefile runs the
+bench with the same periods.
+
+The reset cases at the 1.25 GHz minimum run at 800 ps in a bench of their
+own, ``tests/dpc_reset_check.sv``, with correction on and adaptation off. It
+checks the outputs against the reference model in every cycle, the register
+values and the set load after each reset, and a ring access in the first
+ring cycle that the specification allows after each reset. The cases are:
+
+* each reset alone in mid-traffic, and both together;
+* each reset swept over every core or ring cycle of a configuration
+  transfer, a coefficient read and a coefficient write;
+* a start from random flop and memory states, in the project's own runs
+  (``make reset-check``).
+
+Each seed places the ring edges at another phase of the core clock. A
+simulation has no metastable edge, so it cannot show the margin that the
+minimum keeps for one. Core resets of 25 and of 12 cycles pass the bench as
+well, and one of 4 cycles, shorter than a ring cycle, fails it.
 
 RTL freeze
 ----------
