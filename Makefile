@@ -391,10 +391,56 @@ sram-enable-bad: $(VERIFY)/bench_sram.f
 	@grep -q '^MISMATCH sram.* u_tx_ram0 ' $(VERIFY)/bad/sram.log || { echo "the bench failed for another cause"; tail -3 $(VERIFY)/bad/sram.log; exit 1; }
 	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/sram.log
 
+# RESETS AT 1.25 GHZ
+# The reset cases at the minimum lengths, at the core period of 800 ps. Each seed puts the ring edges
+# at another phase of the core clock, and the last run starts from random states.
+RESET_RUNS := core_reset:1 ring_reset:2 both_resets:3 all:4
+RESET_RANDOM_SEEDS := 5 6
+
+$(VERIFY)/reset.f: $(RTL) $(wildcard models/*.sv) tb/dpc_model_pkg.sv tests/dpc_reset_check.sv
+	@mkdir -p $(@D)
+	printf '%s\n' models/*.sv $(RTL) tb/dpc_model_pkg.sv tests/dpc_reset_check.sv > $@
+
+.PHONY: reset-check reset-check-bad reset-check-short
+reset-check: $(VERIFY)/reset.f
+	@failed=0; for entry in $(RESET_RUNS); do run=$${entry%%:*}; seed=$${entry#*:}; \
+	  $(call simulate,$<,dpc_reset_check_tb,,+test=$$run +seed=$$seed +period_ns=$(CORE_PERIOD_NS),$(VERIFY)/reset_$$run.$$seed.log); \
+	  if tail -1 $(VERIFY)/reset_$$run.$$seed.log | grep -q '^BENCH PASS'; then echo "reset $$run seed $$seed: BENCH PASS"; \
+	  else echo "reset $$run seed $$seed failed"; tail -3 $(VERIFY)/reset_$$run.$$seed.log; failed=$$((failed+1)); fi; \
+	done; \
+	for seed in $(RESET_RANDOM_SEEDS); do \
+	  $(call simulate_random,$<,dpc_reset_check_tb,$$seed,+test=all +seed=$$seed +period_ns=$(CORE_PERIOD_NS),$(VERIFY)/reset_random.$$seed.log); \
+	  if tail -1 $(VERIFY)/reset_random.$$seed.log | grep -q '^BENCH PASS'; then echo "reset all from random start $$seed: BENCH PASS"; \
+	  else echo "reset all from random start $$seed failed"; tail -3 $(VERIFY)/reset_random.$$seed.log; failed=$$((failed+1)); fi; \
+	done; test $$failed -eq 0
+
+# The broken copy asserts the reset as soon as the pin falls, without the synchronizer, so outputs stop
+# before the third edge and the bench must find samples missing.
+reset-check-bad: $(VERIFY)/reset.f
+	@mkdir -p $(VERIFY)/bad
+	sed 's/assign rst = ~rst_n_sync;/assign rst = ~rst_n_sync | ~rst_n_in;/' rtl/dpc_reset_sync.sv > $(VERIFY)/bad/dpc_reset_sync.sv
+	@cmp -s rtl/dpc_reset_sync.sv $(VERIFY)/bad/dpc_reset_sync.sv && { echo "the reset output was not found"; exit 1; } || true
+	sed 's|^rtl/dpc_reset_sync.sv|$(VERIFY)/bad/dpc_reset_sync.sv|' $< > $(VERIFY)/bad/reset_sync.f
+	@$(call simulate,$(VERIFY)/bad/reset_sync.f,dpc_reset_check_tb,,+test=core_reset +seed=1 +period_ns=$(CORE_PERIOD_NS),$(VERIFY)/bad/reset_sync.log) || true
+	@if tail -1 $(VERIFY)/bad/reset_sync.log | grep -q '^BENCH PASS'; then echo "the bench passed a reset without its synchronizer"; exit 1; fi
+	@grep -q '^BENCH FAIL test=core_reset: dac at cycle [0-9]*: dac_valid 0 dac_data 0*, expected 1 ' $(VERIFY)/bad/reset_sync.log \
+	  || { echo "the bench failed for another cause"; tail -3 $(VERIFY)/bad/reset_sync.log; exit 1; }
+	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/reset_sync.log
+
+# A core reset of 4 cycles (3.2 ns) is shorter than a ring cycle, so the ring node can miss it and does
+# not send the configuration again. The bench must find the set of seq_set not loaded.
+reset-check-short: $(VERIFY)/reset.f
+	@mkdir -p $(VERIFY)/bad
+	@$(call simulate,$<,dpc_reset_check_tb,,+test=core_reset +seed=1 +period_ns=$(CORE_PERIOD_NS) +core_reset_cycles=4,$(VERIFY)/bad/reset_short.log) || true
+	@if tail -1 $(VERIFY)/bad/reset_short.log | grep -q '^BENCH PASS'; then echo "the bench passed a core reset of 4 cycles"; exit 1; fi
+	@grep -q '^BENCH FAIL test=core_reset: sequence at cycle [0-9]*: no set load by cycle' $(VERIFY)/bad/reset_short.log \
+	  || { echo "the bench failed for another cause"; tail -3 $(VERIFY)/bad/reset_short.log; exit 1; }
+	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/reset_short.log
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them.
 CI_STEPS := kit-check-bad bench bench-four-state sram-enable-bad filter-compare filter-compare-bad filter-clip-bad take-bad bench-random \
-  xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken check-floorplan-broken-sat early
+  reset-check reset-check-bad reset-check-short xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken check-floorplan-broken-sat early
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

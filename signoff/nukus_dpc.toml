@@ -288,3 +288,17 @@ plusargs = [
   "+test=set_change +period_ns=0.909",
   "+test=config +period_ns=0.909",
 ]
+
+# RESETS AT 1.25 GHZ
+# The design.json bench keeps its core reset of 24 cycles, too short at 800 ps, so this bench of its own
+# runs the reset cases at the minimum lengths, at the core period that the sign-off appends
+# (specification, sections Core reset and Verification). Each seed puts the ring edges at another phase.
+[[extra_bench]]
+top = "dpc_reset_check_tb"
+files = ["tb/dpc_model_pkg.sv", "tests/dpc_reset_check.sv"]
+plusargs = [
+  "+test=core_reset +seed=1",
+  "+test=ring_reset +seed=2",
+  "+test=both_resets +seed=3",
+  "+test=all +seed=4",
+]
