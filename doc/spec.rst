@@ -714,7 +714,8 @@ values and the set load after each reset, and a ring access in the first
 ring cycle that the specification allows after each reset. The cases are:
 
 * each reset alone in mid-traffic, and both together;
-* each reset swept over every core or ring cycle of a configuration
+* the core reset started in every core cycle, the ring reset in every ring
+  cycle, and both together in every third core cycle, of a configuration
   transfer, a coefficient read and a coefficient write;
 * a start from random flop and memory states, in the project's own runs
   (``make reset-check``).
