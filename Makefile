@@ -31,7 +31,7 @@ corner_libs = $(foreach vt,$(VTS),\
 export PLATFORM_DIR THREADS TAPS
 export SLOW_LIBS := $(strip $(call corner_libs,SS))
 # Synthesis maps to LVT alone, so that SLVT enters only where repair finds a failing path.
-export SYNTH_LIBS := $(filter-out %_SLVT_%,$(SLOW_LIBS))
+export SYNTH_LIBS := $(strip $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SLVT_,$(lib)),,$(lib))))
 export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 export RTL_FILES := $(RTL)
