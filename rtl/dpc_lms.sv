@@ -51,19 +51,14 @@ module dpc_lms #(
     gain_q <= gain;
   end
 
-  // GAIN PRODUCT (STAGE B)
+  // FEEDBACK WORD (STAGE B)
+  // The feedback RAM's output changes with the next sample's read, in the cycle after stage A, so the word is
+  // registered here. The gain product has no register in this stage and runs from stage A to stage C.
   logic                   b_valid_q;
   logic                   b_last_q;
   logic [1:0]             b_phase_q;
-  logic signed [31:14]    b_product_q;    // g*x without the bits below the rounding bit
   logic signed [15:0]     b_fb_q;
-  logic [TAPS-1:0][11:0]  b_taps_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [32:0]     gain_product;   // bit 32 only repeats the sign, and the low bits fall under the rounding
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                   b_clk;
-
-  assign gain_product = $signed({1'b0, gain_q}) * $signed(a_x);
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -84,23 +79,27 @@ module dpc_lms #(
 
   always_ff @(posedge b_clk) begin
     b_phase_q <= a_phase;
-    b_product_q <= gain_product[31:14];
     b_fb_q <= fb_sample;
-    b_taps_q <= {a_taps, a_x[15:4]};
   end
 
   // ERROR (STAGE C)
-  // Rounding half-up adds bit 14 of the product to its upper bits.
+  // The gain product is a two-cycle path from stage A, which loads on every second edge at most, so a_x and
+  // gain_q hold for both cycles before stage C takes the error. Rounding half-up adds bit 14 of the product to
+  // its upper bits.
   logic                   c_valid_q;
   logic                   c_last_q;
   logic [1:0]             c_phase_q;
   logic signed [17:0]     c_error_q;
   logic [TAPS-1:0][11:0]  c_taps_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [32:0]     gain_product;   // bit 32 only repeats the sign, and the low bits fall under the rounding
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0]     reference;
   logic signed [17:0]     error;
   logic                   c_clk;
 
-  assign reference = {b_product_q[31], b_product_q[31:15]} + {17'd0, b_product_q[14]};
+  assign gain_product = $signed({1'b0, gain_q}) * $signed(a_x);
+  assign reference = {gain_product[31], gain_product[31:15]} + {17'd0, gain_product[14]};
   assign error = reference - 18'(b_fb_q);
 
   always_ff @(posedge clk) begin
@@ -123,14 +122,15 @@ module dpc_lms #(
   always_ff @(posedge c_clk) begin
     c_phase_q <= b_phase_q;
     c_error_q <= error;
-    c_taps_q <= b_taps_q;
+    c_taps_q <= {a_taps, a_x[15:4]};
   end
 
   // TAP PRODUCTS (STAGE D)
+  // Only the flags are staged here. The tap products are two-cycle paths from stage C, which loads on every
+  // second edge at most, into the accumulators.
   logic                          d_valid_q;
   logic                          d_last_q;
-  logic [TAPS-1:0][29:0]         d_product_q;
-  logic                          d_clk;
+  logic [TAPS-1:0][29:0]         tap_product;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -142,21 +142,8 @@ module dpc_lms #(
     end
   end
 
-  dpc_clock_gate u_d_gate (
-    .clk     (clk),
-    .enable  (c_valid_q),
-    .test_en (test_en),
-    .gclk    (d_clk)
-  );
-
   for (genvar k = 0; k < TAPS; k++) begin : g_product
-    logic signed [29:0] product;
-
-    assign product = c_error_q * $signed(c_taps_q[k]);
-
-    always_ff @(posedge d_clk) begin
-      d_product_q[k] <= product;
-    end
+    assign tap_product[k] = c_error_q * $signed(c_taps_q[k]);
   end
 
   // ACCUMULATORS (STAGE E)
@@ -208,7 +195,7 @@ module dpc_lms #(
       end
     end
 
-    assign acc_sum[k] = acc_base[k] + {{10{d_product_q[k][29]}}, d_product_q[k]};
+    assign acc_sum[k] = acc_base[k] + {{10{tap_product[k][29]}}, tap_product[k]};
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_phase
