@@ -10,3 +10,4 @@ set_case_analysis 0 [get_ports scan_en]
 
 source $constraints/ports.sdc
 source $constraints/crossings.sdc
+source $constraints/multicycle.sdc
