@@ -437,10 +437,75 @@ reset-check-short: $(VERIFY)/reset.f
 	  || { echo "the bench failed for another cause"; tail -3 $(VERIFY)/bad/reset_short.log; exit 1; }
 	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/reset_short.log
 
+# LMS TWO-CYCLE PATHS
+# The bench runs with the checks of the engine's two-cycle paths and of its count bound into the design,
+# and the engine bench, which also runs the count bound's case (D = 33, OFFSET 0) that the bench has no run
+# for. Poppy's exit code counts as well as the last line, because a failed assertion does not stop the bench.
+LMS_CHECKS := tests/dpc_lms_count_check.sv tests/dpc_lms_multicycle_check.sv
+MULTICYCLE_RUNS := workload min_interval set_change voids random:2
+ENGINE_SEEDS := 1 2 3
+
+.PHONY: multicycle-check multicycle-bad engine-count engine-count-bad
+
+$(VERIFY)/bench_multicycle.f: $(VERIFY)/bench.f $(LMS_CHECKS)
+	{ cat $<; printf '%s\n' $(LMS_CHECKS); } > $@
+
+$(VERIFY)/engine.f: $(RTL) $(wildcard models/*.sv) tb/dpc_model_pkg.sv $(LMS_CHECKS) tests/dpc_engine_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' models/*.sv $(RTL) tb/dpc_model_pkg.sv $(LMS_CHECKS) tests/dpc_engine_tb.sv > $@
+
+multicycle-check: $(VERIFY)/bench_multicycle.f
+	@for entry in $(MULTICYCLE_RUNS); do run=$${entry%%:*}; seed=1; case $$entry in *:*) seed=$${entry#*:};; esac; \
+	  log=$(VERIFY)/multicycle_$$run.$$seed.log; \
+	  $(call simulate,$<,nukus_dpc_tb,,+test=$$run +seed=$$seed +period_ns=0.909,$$log) \
+	    || { echo "$$run seed $$seed failed with the two-cycle checks"; grep -m3 -E 'ERROR|BENCH FAIL' $$log; exit 1; }; \
+	  tail -1 $$log | grep -q '^BENCH PASS' || { echo "$$run seed $$seed did not pass"; tail -3 $$log; exit 1; }; \
+	  echo "$$run seed $$seed with the two-cycle checks: BENCH PASS"; \
+	done
+
+# The broken copies enable stage C one edge early, with stage A's valid, and each accumulator one edge
+# early, with stage C's valid. The check of each path must fail on its own copy.
+multicycle-bad: $(VERIFY)/bench_multicycle.f
+	@mkdir -p $(VERIFY)/bad
+	sed 's/\.enable  (b_valid_q),/.enable  (a_valid),/' rtl/dpc_lms.sv > $(VERIFY)/bad/dpc_lms_c_early.sv
+	@cmp -s rtl/dpc_lms.sv $(VERIFY)/bad/dpc_lms_c_early.sv && { echo "the enable of stage C was not found"; exit 1; } || true
+	sed "s/\.enable  (d_valid_q && read_phase_q == 2'(p)),/.enable  (c_valid_q \&\& read_phase_q == 2'(p)),/" rtl/dpc_lms.sv > $(VERIFY)/bad/dpc_lms_acc_early.sv
+	@cmp -s rtl/dpc_lms.sv $(VERIFY)/bad/dpc_lms_acc_early.sv && { echo "the enable of the accumulators was not found"; exit 1; } || true
+	@for copy in c_early:a_to_c_second_edge acc_early:c_to_e_second_edge; do name=$${copy%%:*}; rule=$${copy#*:}; \
+	  log=$(VERIFY)/bad/multicycle_$$name.log; \
+	  sed "s|^rtl/dpc_lms.sv|$(VERIFY)/bad/dpc_lms_$$name.sv|" $< > $(VERIFY)/bad/multicycle_$$name.f; \
+	  if $(call simulate,$(VERIFY)/bad/multicycle_$$name.f,nukus_dpc_tb,,+test=workload +period_ns=0.909,$$log); then \
+	    echo "the bench passed the $$name copy"; exit 1; fi; \
+	  grep -q "$$rule: " $$log || { echo "the $$name copy failed for another cause"; tail -3 $$log; exit 1; }; \
+	  grep -m1 "$$rule: " $$log; \
+	done
+
+engine-count: $(VERIFY)/engine.f
+	@for seed in $(ENGINE_SEEDS); do log=$(VERIFY)/engine.$$seed.log; \
+	  $(call simulate,$<,dpc_engine_tb,,+seed=$$seed,$$log) \
+	    || { echo "the engine bench failed at seed $$seed"; grep -m3 -E 'ERROR|MISMATCH|BENCH FAIL' $$log; exit 1; }; \
+	  tail -1 $$log | grep -q '^BENCH PASS' || { echo "the engine bench did not pass at seed $$seed"; tail -3 $$log; exit 1; }; \
+	  grep -m1 '^ENGINE COUNT D=33 OFFSET=0 T=4 cycles' $$log || { echo "no count at D = 33, OFFSET 0"; exit 1; }; \
+	done
+
+# The broken copy raises done with the update's second stage, one cycle early, and the count check must
+# fail on the bound's case.
+engine-count-bad: $(VERIFY)/engine.f
+	@mkdir -p $(VERIFY)/bad
+	sed 's/assign done = v_valid_q && v_index_q == LAST_INDEX;/assign done = u_valid_q \&\& u_index_q == LAST_INDEX;/' rtl/dpc_lms.sv > $(VERIFY)/bad/dpc_lms_done_early.sv
+	@cmp -s rtl/dpc_lms.sv $(VERIFY)/bad/dpc_lms_done_early.sv && { echo "the done of the engine was not found"; exit 1; } || true
+	sed 's|^rtl/dpc_lms.sv|$(VERIFY)/bad/dpc_lms_done_early.sv|' $< > $(VERIFY)/bad/engine.f
+	@if $(call simulate,$(VERIFY)/bad/engine.f,dpc_engine_tb,,+seed=1,$(VERIFY)/bad/engine.log); then \
+	  echo "the engine bench passed a done one cycle early"; exit 1; fi
+	@grep -q 'ENGINE COUNT MISMATCH at D=33 OFFSET=0: 151 cycles, expected 152' $(VERIFY)/bad/engine.log \
+	  || { echo "the engine bench failed for another cause"; tail -3 $(VERIFY)/bad/engine.log; exit 1; }
+	@grep -m1 -o 'ENGINE COUNT MISMATCH at D=33 OFFSET=0: .*' $(VERIFY)/bad/engine.log
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary counts them.
 CI_STEPS := kit-check-bad bench bench-four-state sram-enable-bad filter-compare filter-compare-bad filter-clip-bad take-bad bench-random \
-  reset-check reset-check-bad reset-check-short xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken check-floorplan-broken-sat early
+  reset-check reset-check-bad reset-check-short multicycle-check multicycle-bad engine-count engine-count-bad \
+  xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken check-floorplan-broken-sat early
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
