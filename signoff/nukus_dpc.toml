@@ -302,3 +302,29 @@ plusargs = [
   "+test=both_resets +seed=3",
   "+test=all +seed=4",
 ]
+
+# LMS TWO-CYCLE PATHS
+# The engine's gain product and tap products are two-cycle paths in the constraints. This build binds a check
+# of the gate enables at both ends of each path, and of the engine's cycle count against the specification's
+# bound (section Minimum interval), into the design.
+[[extra_bench]]
+top = "nukus_dpc_tb"
+files = ["tb/dpc_model_pkg.sv", "tb/nukus_dpc_tb.sv", "tests/dpc_lms_count_check.sv", "tests/dpc_lms_multicycle_check.sv"]
+plusargs = [
+  "+test=workload +period_ns=0.909",
+  "+test=min_interval +period_ns=0.909",
+  "+test=set_change +period_ns=0.909",
+  "+test=voids +period_ns=0.909",
+  "+test=random +seed=2 +period_ns=0.909",
+]
+
+# ENGINE COUNT
+# No run of the bench has D = 33 at OFFSET 0, where every sample of the window is read and the engine's count
+# equals the bound, so the engine bench runs the alignment unit and the engine alone on that case and others.
+[[extra_bench]]
+top = "dpc_engine_tb"
+files = ["tb/dpc_model_pkg.sv", "tests/dpc_lms_count_check.sv", "tests/dpc_lms_multicycle_check.sv", "tests/dpc_engine_tb.sv"]
+plusargs = [
+  "+seed=1 +period_ns=0.909",
+  "+seed=2 +period_ns=0.909",
+]
