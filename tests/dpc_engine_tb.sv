@@ -318,6 +318,8 @@ module dpc_engine_tb;
   initial begin
     int seed;
     int expected_passes;
+    int last_decim;
+    int last_offset;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random = new(seed * 7919 + 31);
@@ -352,7 +354,9 @@ module dpc_engine_tb;
     run_pass(33, 0, 130, 0);
     run_pass(33, 0, 0, 0);
     run_pass(33, 0, 140, 0);
-    run_pass(2 * random.range(4, 127) + 1, random.range(0, 2047), 0, 0);
+    last_decim = 2 * random.range(4, 127) + 1;
+    last_offset = random.range(0, 2047);
+    run_pass(last_decim, last_offset, 0, 0);
     expected_passes = 10;
 
     if (u_count_check.passes != expected_passes || finished != expected_passes) begin
