@@ -355,23 +355,26 @@ $(VERIFY)/bench.f: $(RTL) $(wildcard models/*.sv) tb/dpc_model_pkg.sv tb/nukus_d
 	@mkdir -p $(@D)
 	printf '%s\n' models/*.sv $(RTL) tb/dpc_model_pkg.sv tb/nukus_dpc_tb.sv > $@
 
-# Every run is made, and the target fails at the end if one of them failed.
+# Every run is made, and the target fails at the end if one of them failed. A run passes on the
+# simulator's exit code and its last line together, since a failed assertion does not stop the bench.
 bench-random: $(VERIFY)/bench.f
 	@failed=0; for run in $(BENCH_RUNS); do for seed in 1 2; do \
-	  $(call simulate_random,$<,nukus_dpc_tb,$$seed,+test=$$run +seed=$$seed +period_ns=$(call run_period,$$run),$(VERIFY)/random_$$run.$$seed.log); \
-	  if tail -1 $(VERIFY)/random_$$run.$$seed.log | grep -q '^BENCH PASS'; then echo "$$run from random start $$seed: BENCH PASS"; \
+	  $(call simulate_random,$<,nukus_dpc_tb,$$seed,+test=$$run +seed=$$seed +period_ns=$(call run_period,$$run),$(VERIFY)/random_$$run.$$seed.log) \
+	    && tail -1 $(VERIFY)/random_$$run.$$seed.log | grep -q '^BENCH PASS'; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$$run from random start $$seed: BENCH PASS"; \
 	  else echo "$$run from random start $$seed failed"; tail -3 $(VERIFY)/random_$$run.$$seed.log; failed=$$((failed+1)); fi; \
 	done; done; test $$failed -eq 0
 
 # Every run of the bench in the simulator's four-state mode, as the sign-off runs them in two states. All
-# runs are made before the target fails.
+# runs are made before the target fails, and each passes on its exit code and its last line.
 FOUR_STATE_RUNS := workload min_interval set_change set_change_adapt voids core_reset ring_reset both_resets config random:2 random:3 \
   $(SAT_RUNS) saturation
 
 bench-four-state: $(VERIFY)/bench_sram.f
 	@failed=0; for entry in $(FOUR_STATE_RUNS); do run=$${entry%%:*}; seed=1; case $$entry in *:*) seed=$${entry#*:};; esac; \
-	  $(call simulate,$<,nukus_dpc_tb,,+test=$$run +seed=$$seed +sram_rule +period_ns=$(call run_period,$$run),$(VERIFY)/four_state_$$run.$$seed.log); \
-	  if tail -1 $(VERIFY)/four_state_$$run.$$seed.log | grep -q '^BENCH PASS'; then echo "$$run seed $$seed in four states: BENCH PASS"; \
+	  $(call simulate,$<,nukus_dpc_tb,,+test=$$run +seed=$$seed +sram_rule +period_ns=$(call run_period,$$run),$(VERIFY)/four_state_$$run.$$seed.log) \
+	    && tail -1 $(VERIFY)/four_state_$$run.$$seed.log | grep -q '^BENCH PASS'; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$$run seed $$seed in four states: BENCH PASS"; \
 	  else echo "$$run seed $$seed failed in four states"; tail -3 $(VERIFY)/four_state_$$run.$$seed.log; failed=$$((failed+1)); fi; \
 	done; test $$failed -eq 0
 
@@ -404,13 +407,15 @@ $(VERIFY)/reset.f: $(RTL) $(wildcard models/*.sv) tb/dpc_model_pkg.sv tests/dpc_
 .PHONY: reset-check reset-check-bad reset-check-short
 reset-check: $(VERIFY)/reset.f
 	@failed=0; for entry in $(RESET_RUNS); do run=$${entry%%:*}; seed=$${entry#*:}; \
-	  $(call simulate,$<,dpc_reset_check_tb,,+test=$$run +seed=$$seed +period_ns=$(CORE_PERIOD_NS),$(VERIFY)/reset_$$run.$$seed.log); \
-	  if tail -1 $(VERIFY)/reset_$$run.$$seed.log | grep -q '^BENCH PASS'; then echo "reset $$run seed $$seed: BENCH PASS"; \
+	  $(call simulate,$<,dpc_reset_check_tb,,+test=$$run +seed=$$seed +period_ns=$(CORE_PERIOD_NS),$(VERIFY)/reset_$$run.$$seed.log) \
+	    && tail -1 $(VERIFY)/reset_$$run.$$seed.log | grep -q '^BENCH PASS'; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "reset $$run seed $$seed: BENCH PASS"; \
 	  else echo "reset $$run seed $$seed failed"; tail -3 $(VERIFY)/reset_$$run.$$seed.log; failed=$$((failed+1)); fi; \
 	done; \
 	for seed in $(RESET_RANDOM_SEEDS); do \
-	  $(call simulate_random,$<,dpc_reset_check_tb,$$seed,+test=all +seed=$$seed +period_ns=$(CORE_PERIOD_NS),$(VERIFY)/reset_random.$$seed.log); \
-	  if tail -1 $(VERIFY)/reset_random.$$seed.log | grep -q '^BENCH PASS'; then echo "reset all from random start $$seed: BENCH PASS"; \
+	  $(call simulate_random,$<,dpc_reset_check_tb,$$seed,+test=all +seed=$$seed +period_ns=$(CORE_PERIOD_NS),$(VERIFY)/reset_random.$$seed.log) \
+	    && tail -1 $(VERIFY)/reset_random.$$seed.log | grep -q '^BENCH PASS'; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "reset all from random start $$seed: BENCH PASS"; \
 	  else echo "reset all from random start $$seed failed"; tail -3 $(VERIFY)/reset_random.$$seed.log; failed=$$((failed+1)); fi; \
 	done; test $$failed -eq 0
 
@@ -440,7 +445,8 @@ reset-check-short: $(VERIFY)/reset.f
 # LMS TWO-CYCLE PATHS
 # The bench runs with the checks of the engine's two-cycle paths and of its count bound into the design,
 # and the engine bench, which also runs the count bound's case (D = 33, OFFSET 0) that the bench has no run
-# for. Poppy's exit code counts as well as the last line, because a failed assertion does not stop the bench.
+# for. The simulator's exit code counts as well as the last line, because a failed assertion does not stop
+# the bench.
 LMS_CHECKS := tests/dpc_lms_count_check.sv tests/dpc_lms_multicycle_check.sv
 MULTICYCLE_RUNS := workload min_interval set_change voids random:2
 ENGINE_SEEDS := 1 2 3
@@ -457,7 +463,7 @@ $(VERIFY)/engine.f: $(RTL) $(wildcard models/*.sv) tb/dpc_model_pkg.sv $(LMS_CHE
 multicycle-check: $(VERIFY)/bench_multicycle.f
 	@for entry in $(MULTICYCLE_RUNS); do run=$${entry%%:*}; seed=1; case $$entry in *:*) seed=$${entry#*:};; esac; \
 	  log=$(VERIFY)/multicycle_$$run.$$seed.log; \
-	  $(call simulate,$<,nukus_dpc_tb,,+test=$$run +seed=$$seed +period_ns=0.909,$$log) \
+	  $(call simulate,$<,nukus_dpc_tb,,+test=$$run +seed=$$seed +period_ns=$(call run_period,$$run),$$log) \
 	    || { echo "$$run seed $$seed failed with the two-cycle checks"; grep -m3 -E 'ERROR|BENCH FAIL' $$log; exit 1; }; \
 	  tail -1 $$log | grep -q '^BENCH PASS' || { echo "$$run seed $$seed did not pass"; tail -3 $$log; exit 1; }; \
 	  echo "$$run seed $$seed with the two-cycle checks: BENCH PASS"; \
@@ -474,7 +480,7 @@ multicycle-bad: $(VERIFY)/bench_multicycle.f
 	@for copy in c_early:a_to_c_second_edge acc_early:c_to_e_second_edge; do name=$${copy%%:*}; rule=$${copy#*:}; \
 	  log=$(VERIFY)/bad/multicycle_$$name.log; \
 	  sed "s|^rtl/dpc_lms.sv|$(VERIFY)/bad/dpc_lms_$$name.sv|" $< > $(VERIFY)/bad/multicycle_$$name.f; \
-	  if $(call simulate,$(VERIFY)/bad/multicycle_$$name.f,nukus_dpc_tb,,+test=workload +period_ns=0.909,$$log); then \
+	  if $(call simulate,$(VERIFY)/bad/multicycle_$$name.f,nukus_dpc_tb,,+test=workload +period_ns=$(CORE_PERIOD_NS),$$log); then \
 	    echo "the bench passed the $$name copy"; exit 1; fi; \
 	  grep -q "$$rule: " $$log || { echo "the $$name copy failed for another cause"; tail -3 $$log; exit 1; }; \
 	  grep -m1 "$$rule: " $$log; \

@@ -311,7 +311,7 @@ plusargs = [
 top = "nukus_dpc_tb"
 files = ["tb/dpc_model_pkg.sv", "tb/nukus_dpc_tb.sv", "tests/dpc_lms_count_check.sv", "tests/dpc_lms_multicycle_check.sv"]
 plusargs = [
-  "+test=workload +period_ns=0.909",
+  "+test=workload",
   "+test=min_interval +period_ns=0.909",
   "+test=set_change +period_ns=0.909",
   "+test=voids +period_ns=0.909",
