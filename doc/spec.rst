@@ -2,8 +2,8 @@ Nukus-DPC specification
 =======================
 
 Nukus-DPC sits in one transmit channel between the upconversion datapath and
-the DAC interface. The DAC runs at 8.8 GS/s as four time-interleaved sub-DACs,
-and the block runs at the sample rate over eight, 1.1 GHz. Every core cycle it
+the DAC interface. The DAC runs at 10 GS/s as four time-interleaved sub-DACs,
+and the block runs at the sample rate over eight, 1.25 GHz. Every core cycle it
 takes eight 16-bit samples, adds a short correction to each one for the
 mismatch of the sub-DACs, and passes the eight results on with a fixed latency.
 In the background it captures a segment of the transmit stream and of the
@@ -14,9 +14,10 @@ by LMS. Configuration arrives over a daisy-chained register ring on its own
 The block is one flat level, ``nukus_dpc``, implemented on ASAP7 and closed at
 SS, 0.63 V, 100 C. Ports, registers and the order of events that meet on one
 resource are listed in the Nukus-DPC interface document. This specification
-describes version 1.2. It has the function of version 1.1, which added a
-sticky saturation flag to version 1.0, and gates the clock of each SRAM by
-its chip enable to save power.
+describes version 1.3, the 1.25 GHz speed grade of version 1.2. It has the
+function of version 1.1, which added a sticky saturation flag to version 1.0,
+and the SRAM clock gates of version 1.2. Version 1.2 runs its DAC at
+8.8 GS/s and the block at 1.1 GHz (909 ps).
 
 Parameters and names
 --------------------
@@ -26,7 +27,7 @@ Name                Meaning
 ==================  ==========================================================
 ``TAPS`` (T)        Correction taps per phase, 2 to 4. The design is built
                     with the value in the Makefile (``TAPS``), see *Size*.
-``clk``             Core clock, 909 ps
+``clk``             Core clock, 800 ps
 ``ring_clk``        Ring clock, 4.0 ns, asynchronous to ``clk``
 ``func``            Functional mode
 ``shift``           Scan shift mode, both clocks at 10 ns
@@ -70,8 +71,8 @@ Latency and throughput
 The sample presented in cycle c appears on ``dac_data`` in cycle c+5, with
 ``dac_valid`` equal to the ``tx_valid`` of cycle c. The latency is exactly 5
 cycles against the limit of 7. The pipeline registers are the input register,
-the products, the carry-save sum, the final add with rounding and saturation,
-and the output register. Throughput is eight samples in every cycle, with no
+the products, the carry-save sum with the low sum bits added, the final add
+with rounding, and the output register, which applies the clamp. Throughput is eight samples in every cycle, with no
 stall and no back-pressure.
 
 The sample presented in cycle c is corrected with the coefficients that are
@@ -89,8 +90,8 @@ Saturation flag
 
 A sample is clamped when its rounded sum, (256*x(n) + corr(n) + 128) >>> 8,
 lies outside -32768 to 32767. Each lane registers this clamp decision in
-``sat_q`` on the edge that loads the rounded and saturated result into
-``fin_q``, one bit per lane.
+``sat_q`` on the edge that loads the rounded sum into ``fin_q``, one bit per
+lane, and ``out_q`` loads the clamped value on the next edge.
 
 A lane clips when ``sat_q`` and ``valid_q[3]`` are both high. ``valid_q[3]``
 is the bit that loads ``fin_q`` into the output register ``out_q``, so the clip
@@ -267,6 +268,19 @@ For each aligned sample, with p = n mod 4:
 
 A segment holds at most 230 aligned samples, about 58 per phase, so an
 accumulator cannot overflow.
+
+The engine takes one aligned sample every two cycles, and its count a
+segment, 2M + 4T + 10 cycles for M samples read, reaches the bound of
+*Minimum interval* when every sample of the window aligns (152 cycles at
+D = 33, ``OFFSET`` 0 and T = 4). Its two multiplies therefore have no
+register of their own. Stage A loads at most on every second edge, and the
+gain only at a segment's start, so the gain product, its rounding and the
+error run over two cycles from stage A into ``c_error_q``. Stage B keeps only
+the feedback word, because the feedback RAM's output changes with the next
+sample's read. In the same way the tap products and their accumulation run
+over two cycles from stage C into the accumulators, and stage D keeps only
+its flags. The constraints name both as two-cycle paths, and the read of an
+accumulator through ``read_select_q`` stays a one-cycle path.
 
 Update
 ~~~~~~
@@ -623,7 +637,14 @@ their slack.
 The top balances its port registers to the mean ``clk`` arrival at our
 registers, 182.5 ps at SS and 111.9 ps at FF in version 1.1 (integration
 notes, section Clocks). Version 1.2 must drop in without a change at the top,
-so its mean arrival stays within 10 ps of those figures at each corner.
+so its mean arrival stays within 10 ps of those figures at each corner, and
+so does that of 1.3. The tree stage estimates the mean arrival at SS, which
+read 7.0 ps under the sign-off's figure on the routed layout of run R21, and
+aims the estimate at 180 ps, within 4 ps, for a sign-off figure near the
+middle of the window (187 ps). A tree that comes out later has its levels
+moved to the SLVT buffers of the same size, a whole level at a time from the
+root, which makes every register earlier alike and keeps the skew. The
+stage stops on an estimate outside the allowance.
 
 The transition on every clock path is limited to 60 ps at every corner and in
 both modes, by ``set_max_transition -clock_path`` in the constraints. Sign-off
@@ -637,8 +658,8 @@ Power
 -----
 
 Power is read by the sign-off at the typical corner, on the final netlist
-with its parasitics and the activity of the bench's workload run at 1.1 GHz,
-clock gates included. Each SRAM counts its Liberty power and 3 mW on top, so
+with its parasitics and the activity of the bench's workload run at the core
+clock, clock gates included. Each SRAM counts its Liberty power and 3 mW on top, so
 15 mW of the total is fixed. Version 1.2 must draw at most 35.0 mW there,
 against 43.6 mW for version 1.1.
 
@@ -647,6 +668,13 @@ every clock edge, 2.96 mW a macro at 1.1 GHz, and the macros are idle in most
 cycles of the workload. The standard cells give up the hold buffers that
 served only the flow's hold margin, which is 4 ps since version 1.2. Version
 1.2 draws 31.8 mW (run R18).
+
+Version 1.3 must keep the energy per sample of 1.2, 3.617 pJ, which is
+36.2 mW at 10 GS/s. The 15 mW that the analysis adds for the SRAMs does not
+grow with the clock, so the standard cells and the SRAMs' Liberty power have
+about 2 mW for the faster clock. The changes of the speed grade take 354
+flops out (21 in each filter lane and 186 in the LMS engine), and synthesis
+maps to LVT alone, so that SLVT stands only where repair needed it.
 
 Port budgets
 ------------
@@ -734,6 +762,15 @@ sign-off. With 54% starting utilization the frozen netlist gives a die of
 (17,815 um2). This outline is now fixed. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, given in its
 commit.
+
+Version 1.3 is laid out again from RTL with two RTL changes, each with its
+reason from the timing of the 1.2 layout at 800 ps (run R19): the filter
+lane's clamp moves to the output stage and its low sum bits into the
+carry-save stage (commit e1f23a6), and the LMS engine's multiplies become
+two-cycle paths (commit caa6a29). The RTL of 1.3 is frozen at commit
+caa6a29. Its ports, register map and fields, latency, throughput, cycle
+relations, outline and pins are those of 1.2, and of the reset behaviour only
+the core reset's minimum length changes.
 
 Version 1.1 changed the RTL after the freeze to add the saturation flag, as
 an ECO on the routed 1.0 database. Version 1.2 folds that change into the
