@@ -82,7 +82,14 @@ are the structures that the speed grade must change.
 LMS engine count
 ----------------
 
-ENGINE_COUNT_PLACEHOLDER
+No run of the locked bench aligns a segment at D = 33 and ``OFFSET`` 0. The
+engine bench ``tests/dpc_engine_tb.sv`` (``make engine-count``) runs the
+alignment unit and the engine on that case, and we ran it on the 1.2 RTL of
+commit 31eda42 before the engine changed. The segment took 152 cycles from
+its start to its done, which is 2M + 4T + 10 for its 63 samples and exactly
+the specification's bound of 2*N(D) + 4T + 10. At D = 9 and ``OFFSET`` 0 it
+took 482 cycles against a bound of 486. The engine has no cycle to spare
+at D = 33, so the speed grade may not add one.
 
 What was not measured
 ---------------------
