@@ -430,3 +430,88 @@ changed.
      - ``make mean-arrival`` and its broken case with figures 15 ps late
        (``make mean-arrival-bad``); ``make load-check`` on the 1.2 views
        with the top of 1.1 unchanged
+
+Review of the speed grade
+-------------------------
+
+The plan of version 1.3, the 1.25 GHz grade, was reviewed against the
+requirements, the specification and RTL of version 1.2, its constraints and
+run records, the 1.1 bench and the sign-off's rules for bench runs, by
+reading only. Each finding was fixed in the plan before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The LMS engine takes 2M + 4T + 10 cycles a segment for M aligned
+       samples. At D = 33, ``OFFSET`` 0 and T = 4 all 63 samples align, and
+       the 152 cycles equal the specification's bound. A register inside
+       either multiplier, or two-cycle operations that keep the registers,
+       add cycles and break the bound, and the bench does not see it at
+       these D, where the window sets the interval.
+     - high
+     - The count does not grow. Stage B keeps only the feedback word and
+       stage D only its flags, so the two multiplies are two-cycle paths
+       (stage A to C, stage C to the accumulators), each a multicycle
+       exception with its reason in the constraints.
+     - ``make engine-count`` (152 cycles at D = 33, ``OFFSET`` 0, on 1.2
+       and 1.3) and ``make engine-count-bad``; the assertions of
+       ``tests/dpc_lms_multicycle_check.sv`` in the sign-off's bench build
+       and ``make multicycle-check``, seen to fail on an enable one edge
+       early (``make multicycle-bad``)
+   * - G2
+     - Registering the filter products as carry-save pairs doubles
+       ``prod_q`` from 88 to about 176 bits a lane, and Booth digits take
+       ``coef_q`` from 40 to 60 bits. The M2 wall of the stage-1 columns,
+       the cause of the overflow of run R06, would grow, and about 860
+       ungated flops cost about 2.2 mW, more than the margin. The plan also
+       missed the fourth stage, ``fin_q`` to ``out_q``.
+     - high
+     - Register bits per lane may not grow. The options were costed in
+       bits and stage depth, and the clamp moved to the output stage with
+       the low sum bits added in the carry-save stage (225 bits a lane in
+       place of 246).
+     - Run record R20; ``make check-floorplan`` and the final placement's
+       global-route overflow (``make congestion-final``) on the 1.3 layout;
+       the power split
+   * - G3
+     - The bench is written for 909 ps. At 800 ps the take-edge run fails
+       its phase check, the status age of 92 core cycles stands for 20 ring
+       cycles only at 909 ps, and every ring edge keeps one phase to the
+       core edge. The core reset's 24 cycles last 19.2 ns, short of the five
+       ring cycles that they must span.
+     - medium
+     - Only the workload runs at 800 ps, and every other run keeps
+       ``+period_ns=0.909`` ahead of the sign-off's value (specification,
+       section Verification). The core reset's minimum is 26 cycles at
+       1.25 GHz, and the reset cases run at that length at 800 ps in a bench
+       of their own.
+     - The runs of ``design.json`` and the extra benches; ``make
+       reset-check`` and the sign-off's build of ``tests/dpc_reset_check.sv``,
+       with ``make reset-check-bad`` and ``make reset-check-short``
+   * - G4
+     - The mean ``clk`` arrival of 1.2 is 191.3 ps at SS against
+       182.5 ± 10 ps, and one layout of the same flow read 192.7 ps (run
+       R16). A new netlist and tree move it. IR drop grows with the power,
+       which changes the top's share of the 2%.
+     - medium
+     - The tree aims at about 187 ps at SS, and the tree stage stops
+       outside its allowance. The integration notes give the top its new
+       share of the drop.
+     - ``make mean-arrival`` on the first tree of the 1.3 netlist and on the
+       final layout; the sign-off's IR figure
+   * - G5
+     - The plan barred threshold swaps on the strength of 1.0's first
+       placement (27.7% SLVT before the tree). The limit is judged on the
+       final layout, where 1.2 stands at 19.7%.
+     - medium-low
+     - Swaps come after the structure is fixed, on failing paths only:
+       synthesis maps to LVT alone, and the layout's repair swaps where it
+       finds a failing path (runs R21 and R22).
+     - ``make check-vt`` on the final layout; the power split
