@@ -443,9 +443,9 @@ reset-check-short: $(VERIFY)/reset.f
 	@grep -m1 'BENCH FAIL' $(VERIFY)/bad/reset_short.log
 
 # LMS TWO-CYCLE PATHS
-# The bench runs with the checks of the engine's two-cycle paths and of its count bound into the design,
-# and the engine bench, which also runs the count bound's case (D = 33, OFFSET 0) that the bench has no run
-# for. The simulator's exit code counts as well as the last line, because a failed assertion does not stop
+# The bench runs with the checks of the engine's two-cycle paths bound into the engine, and the engine
+# bench checks those and the engine's count, also in the count bound's case (D = 33, OFFSET 0) that the
+# bench has no run for. The simulator's exit code counts as well as the last line, because a failed assertion does not stop
 # the bench.
 LMS_CHECKS := tests/dpc_lms_count_check.sv tests/dpc_lms_multicycle_check.sv
 MULTICYCLE_RUNS := workload min_interval set_change voids random:2
@@ -453,8 +453,8 @@ ENGINE_SEEDS := 1 2 3
 
 .PHONY: multicycle-check multicycle-bad engine-count engine-count-bad
 
-$(VERIFY)/bench_multicycle.f: $(VERIFY)/bench.f $(LMS_CHECKS)
-	{ cat $<; printf '%s\n' $(LMS_CHECKS); } > $@
+$(VERIFY)/bench_multicycle.f: $(VERIFY)/bench.f tests/dpc_lms_multicycle_check.sv
+	{ cat $<; echo tests/dpc_lms_multicycle_check.sv; } > $@
 
 $(VERIFY)/engine.f: $(RTL) $(wildcard models/*.sv) tb/dpc_model_pkg.sv $(LMS_CHECKS) tests/dpc_engine_tb.sv
 	@mkdir -p $(@D)

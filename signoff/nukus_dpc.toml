@@ -305,11 +305,11 @@ plusargs = [
 
 # LMS TWO-CYCLE PATHS
 # The engine's gain product and tap products are two-cycle paths in the constraints. This build binds a check
-# of the gate enables at both ends of each path, and of the engine's cycle count against the specification's
-# bound (section Minimum interval), into the design.
+# of the gate enables and the data at both ends of each path into the engine. The engine bench below checks
+# its cycle count against the specification's bound (section Minimum interval).
 [[extra_bench]]
 top = "nukus_dpc_tb"
-files = ["tb/dpc_model_pkg.sv", "tb/nukus_dpc_tb.sv", "tests/dpc_lms_count_check.sv", "tests/dpc_lms_multicycle_check.sv"]
+files = ["tb/dpc_model_pkg.sv", "tb/nukus_dpc_tb.sv", "tests/dpc_lms_multicycle_check.sv"]
 plusargs = [
   "+test=workload",
   "+test=min_interval +period_ns=0.909",

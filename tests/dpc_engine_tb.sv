@@ -182,22 +182,7 @@ module dpc_engine_tb;
     .update_wait (u_lms.upd_active_q && shadow_ready)
   );
 
-  dpc_lms_multicycle_check #(
-    .TAPS (TAPS)
-  ) u_multicycle_check (
-    .clk       (clk),
-    .rst       (rst),
-    .test_en   (1'b0),
-    .a_load    (u_align.u_a_gate.enable),
-    .gain_load (u_lms.u_gain_gate.enable),
-    .c_load    (u_lms.u_c_gate.enable),
-    .a_x       (u_align.a_x_q),
-    .gain      (u_lms.gain_q),
-    .acc_load  ({u_lms.g_phase[3].u_acc_gate.enable, u_lms.g_phase[2].u_acc_gate.enable,
-                 u_lms.g_phase[1].u_acc_gate.enable, u_lms.g_phase[0].u_acc_gate.enable}),
-    .c_error   (u_lms.c_error_q),
-    .c_taps    (u_lms.c_taps_q)
-  );
+  // The two-cycle checks bind into dpc_lms (tests/dpc_lms_multicycle_check.sv).
 
   // SEGMENTS
   dpc_random random;
