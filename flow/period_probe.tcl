@@ -46,7 +46,7 @@ set groups [dict create]
 set worst_end [dict create]
 set bins [dict create]
 set failing 0
-set worst [get_property [lindex $worst_path 0] slack]
+set worst [sta::worst_slack -max]
 set total 0.0
 foreach path $paths {
   set slack [get_property $path slack]
