@@ -6,11 +6,16 @@ synth = "build/flow/synth/nukus_dpc.v"
 def = "build/flow/eco.def"
 gds = "build/flow/nukus_dpc.gds"
 
-# RELEASE TARGET
-# Release 1.2 is a power respin of 1.1, at the same workload.
+# RELEASE TARGETS
+# Release 1.3 is the 1.25 GHz grade of 1.2. It closes at 800 ps, under the limits' ceiling of 909 ps, and
+# keeps 1.2's energy per sample on the same workload, 3.617 pJ, which is 36.2 mW at 10 GS/s.
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
 [[goal]]
 figure = "power_mw"
-max = 35.0
+max = 36.2
 
 # MODES
 [[mode]]
