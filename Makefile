@@ -293,7 +293,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECK_TARGETS ?= check-floorplan check-floorplan-broken check-floorplan-broken-sat check-clock-tree check-clock-tree-bad \
   check-vt check-vt-bad scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad filter-clip-bad \
   take-bad bench-random equiv-bad load-check load-check-bad congestion-final congestion-final-bad power-split \
-  lef-drop-in lef-drop-in-bad mean-arrival mean-arrival-bad
+  lef-drop-in lef-drop-in-bad mean-arrival mean-arrival-bad reset-check reset-check-bad reset-check-short \
+  multicycle-check multicycle-bad engine-count engine-count-bad
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 signoff-run: $(GDS) $(NETLIST) handoff-check
