@@ -129,10 +129,17 @@ xcheck-bad: $(RTL) $(CHECK_MODELS) tests/xcheck_tb.sv tests/cases/reset_sync_ope
 CONGESTION_DB ?= $(ROUTED)
 congestion = CONGESTION_DB=$(1) CONGESTION_OUT=$(2).txt $(LAYOUT) -log $(2).log flow/congestion_final.tcl > /dev/null 2>&1
 
+# The final placement's overflow is judged against the limit of the specification's own targets.
+CONGESTION_LIMIT_TRACKS := 115
+congestion_judge = awk -v limit=$(2) '$$1 == "tracks_over_adjusted_capacity" { found = 1; tracks = $$2 } \
+  END { if (!found) { print "FAIL overflow: no figure in $(1)"; exit 1 } \
+        verdict = tracks <= limit ? "PASS" : "FAIL"; print verdict " overflow: " tracks " tracks, limit " limit; exit verdict != "PASS" }' $(1)
+
 congestion-final: $(CONGESTION_DB) flow/congestion_final.tcl
 	@mkdir -p $(OWN_CHECKS)
 	@$(call congestion,$<,$(OWN_CHECKS)/congestion_final); status=$$?; \
-	  grep -E '^(MEASURED|ERROR)' $(OWN_CHECKS)/congestion_final.log || tail -5 $(OWN_CHECKS)/congestion_final.log; exit $$status
+	  grep -E '^(MEASURED|ERROR)' $(OWN_CHECKS)/congestion_final.log || tail -5 $(OWN_CHECKS)/congestion_final.log; \
+	  test $$status -eq 0 && $(call congestion_judge,$(OWN_CHECKS)/congestion_final.txt,$(CONGESTION_LIMIT_TRACKS))
 
 congestion-final-bad: $(call stage_db,cts) flow/congestion_final.tcl
 	@mkdir -p $(BAD_CHECKS)
@@ -141,3 +148,6 @@ congestion-final-bad: $(call stage_db,cts) flow/congestion_final.tcl
 	@grep -q '^ERROR the layout holds no routed wires' $(BAD_CHECKS)/congestion_unrouted.log \
 	  || { echo "the overflow measure failed for another cause"; tail -5 $(BAD_CHECKS)/congestion_unrouted.log; exit 1; }
 	@grep '^ERROR' $(BAD_CHECKS)/congestion_unrouted.log
+	@if $(call congestion_judge,$(OWN_CHECKS)/congestion_final.txt,0) > $(BAD_CHECKS)/congestion_limit.log; then \
+	  echo "the overflow judge passed the final layout against a limit of no track"; exit 1; fi
+	@grep '^FAIL overflow: .* limit 0$$' $(BAD_CHECKS)/congestion_limit.log
