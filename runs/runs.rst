@@ -77,6 +77,24 @@ R18    11d4f54      1.2 release      +30.9    0       +6.2    117 first, 57    0
                     (PASS), 31.8                              routing, 82
                     mW                                        (final
                                                               placement)
+R19    11d4f54      1.2 layout       -78.1    -14.5   n/a     n/a              n/a    29,853  4,671 um2
+                    timed at 800              ns
+                    ps, 423 failing
+R20    e1f23a6      filter options,  n/a      n/a     n/a     n/a              n/a    n/a     n/a
+                    lane synthesis
+R21    (trial)      1.2 RTL at 800   +27.0    0       +1.5    n/a              n/a    30,324  not kept
+                    ps, both Vt,
+                    sign-off timing
+                    (SLVT 29.8%)
+R22    (trial)      1.2 RTL at 800   +24.7    0       +4.6    130 (final       n/a    30,814  not kept
+                    ps, LVT                                   placement)
+                    synthesis,
+                    33.9 mW
+R23    b94a1b5      1.3 RTL,         +31.4    0       +1.4    120 (final       0      29,636  4,560 um2
+                    sign-off (FAIL:                           placement)
+                    mutants build,
+                    record), 32.6
+                    mW
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -110,3 +128,11 @@ to those checks, except the last row, which ran the whole sign-off and the
 own checks. R17 built 1.2 from a clean checkout and passed the sign-off, but
 one own check failed by an error in its own recipe; R18, from a clean
 checkout of the commit that mends it, is the release run of 1.2.
+R19 timed the routed 1.2 layout of R18 at 800 ps, with that run's
+parasitics, before anything changed for the speed grade; its TNS is in ns.
+R20 costed the filter options by synthesizing the lane alone. R21 and R22
+ran the 1.2 RTL through the flow at 800 ps on trial builds of commit 31eda42
+with the tree's new mean arrival report, R21 with both thresholds and R22
+with LVT synthesis, and sign-off ran only its timing checks (and power in
+R22). R22's overflow was measured later by ``make congestion-final`` on its
+kept layout. R23 is the first layout of the 1.3 RTL.
