@@ -4,8 +4,9 @@ Nukus-DPC interface
 This document lists what is seen at the ports and registers of ``nukus_dpc``,
 and the outcome wherever two requests can meet on one address or resource.
 Cycle numbering and the arithmetic are those of the Nukus-DPC
-specification. It describes version 1.2, whose ports and registers are those
-of version 1.1, which added the saturation status to version 1.0.
+specification. It describes version 1.3, the 1.25 GHz grade, whose ports and
+registers are those of versions 1.2 and 1.1. Version 1.1 added the
+saturation status to version 1.0.
 
 Ports
 -----
@@ -13,7 +14,7 @@ Ports
 ==========================  =====  ======  ========  =====================================
 Port                        Dir    Width   Clock     Function
 ==========================  =====  ======  ========  =====================================
-``clk``                     in     1                 Core clock, 909 ps
+``clk``                     in     1                 Core clock, 800 ps
 ``rst_n``                   in     1       async     Core reset, active low
 ``tx_data``                 in     128     clk       Eight transmit samples, lane i in
                                                      bits 16i+15 to 16i
