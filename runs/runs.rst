@@ -95,6 +95,14 @@ R23    b94a1b5      1.3 RTL,         +31.4    0       +1.4    120 (final       0
                     mutants build,
                     record), 32.6
                     mW
+R24    85e078e      1.3 record run,  +28.3    0       +5.3    93 (final        0      29,811  4,583 um2
+                    sign-off                                  placement)
+                    (PASS), 32.7
+                    mW
+R25    e47e627      1.3 release      +28.3    0       +5.3    93 (final        0      29,811  4,583 um2
+                    run, sign-off                             placement)
+                    (PASS), 32.7
+                    mW
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -135,4 +143,6 @@ ran the 1.2 RTL through the flow at 800 ps on trial builds of commit 31eda42
 with the tree's new mean arrival report, R21 with both thresholds and R22
 with LVT synthesis, and sign-off ran only its timing checks (and power in
 R22). R22's overflow was measured later by ``make congestion-final`` on its
-kept layout. R23 is the first layout of the 1.3 RTL.
+kept layout. R23 is the first layout of the 1.3 RTL. R24 wrote the sign-off record of 1.3 on the development
+build, and R25, from a clean checkout of the commit that holds that record,
+is the release run of 1.3.
