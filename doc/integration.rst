@@ -2,20 +2,23 @@ Nukus-DPC integration notes
 ===========================
 
 ``nukus_dpc`` is a hard block of 168.885 x 112.590 um on ASAP7, closed flat at
-1.1 GHz. These notes give chip integration what it needs beyond the views:
+1.25 GHz. These notes give chip integration what it needs beyond the views:
 where the pins are, what the top must balance and drive, the resets, scan,
 the supplies and the routing keep-outs. Figures name the run that measured
-them. Run R18, on commit 11d4f54, is the release run of version 1.2.
-Version 1.2 has the function of 1.1 and gates the SRAM clocks to save power.
-It is laid out again from RTL with the outline, pins, supplies and clocks of
-1.1, and its LEF is a drop-in for the 1.1 LEF, so a top built for 1.1 takes
-the 1.2 views in place. The 1.0 and 1.1 views are rebuilt from the commit
-that the README's table of releases names.
+them. Run R25, on commit e47e627, is the release run of version 1.3, the
+1.25 GHz grade of version 1.2. Version 1.3 has the function of 1.1 and the
+SRAM clock gates of 1.2, and is closed at 800 ps. It is laid out again from
+RTL with the outline, pins, supplies and port budgets of 1.1, and its LEF is
+a drop-in for the 1.1 LEF, so a top built for 1.1 or 1.2 takes the 1.3 views
+in place. Timed at 909 ps, the 1.3 layout has +132.6 ps of setup slack at SS
+(run R25), so the same views also serve the 1.1 GHz grade. The 1.0, 1.1 and
+1.2 views are rebuilt from the commit that the README's table of releases
+names.
 
 Views
 -----
 
-``make handoff`` writes the views of version 1.2 from the final database under
+``make handoff`` writes the views of version 1.3 from the final database under
 ``build/handoff/``. Each is written in a session of its own, so each Liberty
 file holds one corner, and ``views.done`` records the layout that they came
 from.
@@ -41,7 +44,7 @@ View                          Content
 ``make load-check`` reads the views as the top will, and ``make signoff``
 runs it (section Load check). ``make lef-drop-in`` compares the LEF with the
 1.1 LEF, kept in ``tools/reference/``: the outline, and every pin's name,
-order, direction, use, layer and rectangles must be the same. In run R18 they
+order, direction, use, layer and rectangles must be the same. In run R25 they
 were.
 
 Pins
@@ -96,11 +99,12 @@ Clocks
 
 The top balances ``clk`` at its port registers to our mean arrival at the
 block's registers: 182.5 ps at SS and 111.9 ps at FF, from the clock pin, as
-measured on 1.0 (run R07) and kept by 1.1. Version 1.2 arrives at 191.3 ps
-at SS (192.5 to 209.2 ps) and 115.3 ps at FF (run R18), within the 10 ps
-that a top balanced for 1.1 absorbs, so the top keeps its 1.1 balance. Skew
-at SS is 16.7 ps, and the clock-path transition is at most 57.2 ps at SS, at
-an SRAM clock buffer, against a limit of 60 ps. The SRAM clocks are gated
+measured on 1.0 (run R07) and kept by 1.1. Version 1.3 arrives at 178.8 ps
+at SS (insertion delay up to 196.4 ps) and 112.2 ps at FF (run R25), within
+the 10 ps that a top balanced for 1.1 absorbs, so the top keeps its 1.1
+balance. Skew at SS is 25.3 ps, and the clock-path transition is at most
+56.8 ps at SS, at an SRAM clock buffer, against a limit of 60 ps. A top that
+runs at 1.25 GHz times the block's ports against an 800 ps ``clk``. The SRAM clocks are gated
 inside the block and need nothing from the top. The timing
 models hold these latencies in their arcs, so a top that times with them
 needs no latency of its own on the block's clock pin. ``ring_clk`` is
@@ -148,9 +152,9 @@ functional model has no arc on it, and the shift constraints time it.
 ========  ==========================  ============  ======  =========
 Chains    Ports                       Clock         Flops   Output
 ========  ==========================  ============  ======  =========
-0 to 12   ``scan_in[i]`` to           ``clk``       356     true
+0 to 12   ``scan_in[i]`` to           ``clk``       331     inverted
           ``scan_out[i]``
-13        ``scan_in[13]`` to          ``clk``       348     true
+13        ``scan_in[13]`` to          ``clk``       319     inverted
           ``scan_out[13]``
 14        ``scan_in[14]`` to          ``ring_clk``  254     true
           ``scan_out[14]``
@@ -159,6 +163,10 @@ Chains    Ports                       Clock         Flops   Output
 ========  ==========================  ============  ======  =========
 
 The nine first stages of the synchronizers are not scanned.
+The LMS engine's gain and tap products are two-cycle paths in functional
+mode (specification, section Alignment and accumulation), so an at-speed
+capture at 800 ps would have to mask their endpoints, ``u_lms.c_error_q`` and
+the accumulators.
 
 Power
 -----
@@ -169,11 +177,12 @@ x = 5.829 + 5.4k um). The top's straps must join every one of them where they
 leave the core at the north and south edges, since the sign-off's drop
 analysis feeds each net there.
 
-At the sustained workload the block draws 31.8 mW at 1.1 GHz and the typical
-corner, of which the five SRAMs take 19.0 mW, 15 mW of it the fixed figure of
-3 mW a macro (run R18, against 43.6 mW for 1.1). Its static drop is 1.18% of
-the supply (8.2 mV) against the limit of 2%, so the top's own drop to these
-feed points must stay within the other 0.82 points.
+At the sustained workload the block draws 32.7 mW at 1.25 GHz and the
+typical corner, of which the five SRAMs take 19.3 mW, 15 mW of it the fixed
+figure of 3 mW a macro (run R25, against 31.8 mW for 1.2 at 1.1 GHz). Its
+static drop is 1.51% of the supply (10.5 mV) against the limit of 2%, so the
+top's own drop to these feed points must stay within the other 0.49 points,
+where 1.2 left it 0.82.
 
 Routing over the block
 ----------------------
@@ -204,10 +213,11 @@ port's model figure and budget fit the period less the uncertainty, and that
 the model's port slacks agree with the block's own sign-off within 25 ps.
 
 The model leaves the 5% derate out of the block's own clock paths, which
-reach 209 ps at SS, and takes its wires from the layout's extraction rather
+reach 196 ps at SS in 1.3, and takes its wires from the layout's extraction rather
 than the sign-off's. Together these moved a port's slack by up to 20.1 ps at
-SS on the 1.0 layout and 24.4 ps on the 1.2 layout (``tx_data[58]``, run
-R18), against the tolerance of 25 ps. The check's top balances its registers
+SS on the 1.0 layout, 24.4 ps on the 1.2 layout (``tx_data[58]``, run
+R18) and 20.5 ps on the 1.3 layout (``scan_in[12]``, run R25), against the
+tolerance of 25 ps. The check's top is timed at 800 ps. The check's top balances its registers
 to the clock tree delay of the view it reads, so it cannot see a shift of
 the block's mean arrival; ``make mean-arrival`` checks that against the 1.1
 figures. ``scan_en``, ``rst_n`` and ``ring_rst_n``

@@ -674,7 +674,8 @@ Version 1.3 must keep the energy per sample of 1.2, 3.617 pJ, which is
 grow with the clock, so the standard cells and the SRAMs' Liberty power have
 about 2 mW for the faster clock. The changes of the speed grade take 354
 flops out (21 in each filter lane and 186 in the LMS engine), and synthesis
-maps to LVT alone, so that SLVT stands only where repair needed it.
+maps to LVT alone, so that SLVT stands only where repair needed it. Version
+1.3 draws 32.7 mW at 1.25 GHz (run R25).
 
 Port budgets
 ------------
