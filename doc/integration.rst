@@ -11,7 +11,7 @@ SRAM clock gates of 1.2, and is closed at 800 ps. It is laid out again from
 RTL with the outline, pins, supplies and port budgets of 1.1, and its LEF is
 a drop-in for the 1.1 LEF, so a top built for 1.1 or 1.2 takes the 1.3 views
 in place. Timed at 909 ps, the 1.3 layout has +132.6 ps of setup slack at SS
-(run R25), so the same views also serve the 1.1 GHz grade. The 1.0, 1.1 and
+(run R24, on the layout of R25), so the same views also serve the 1.1 GHz grade. The 1.0, 1.1 and
 1.2 views are rebuilt from the commit that the README's table of releases
 names.
 
