@@ -347,8 +347,9 @@ $(VERIFY)/filter.f: $(RTL) tb/dpc_model_pkg.sv tests/filter_compare_tb.sv
 
 filter-compare: $(VERIFY)/filter.f
 	@for taps in $(FILTER_TAPS); do \
-	  $(call simulate,$<,filter_compare_tb,TAPS=$$taps,+seed=1,$(VERIFY)/filter_t$$taps.log); \
-	  tail -1 $(VERIFY)/filter_t$$taps.log | grep -q '^BENCH PASS' || { echo "filter comparison failed at TAPS=$$taps"; tail -3 $(VERIFY)/filter_t$$taps.log; exit 1; }; \
+	  $(call simulate,$<,filter_compare_tb,TAPS=$$taps,+seed=1,$(VERIFY)/filter_t$$taps.log) \
+	    && tail -1 $(VERIFY)/filter_t$$taps.log | grep -q '^BENCH PASS' \
+	    || { echo "filter comparison failed at TAPS=$$taps"; tail -3 $(VERIFY)/filter_t$$taps.log; exit 1; }; \
 	  echo "TAPS=$$taps: BENCH PASS"; \
 	done
 
