@@ -265,10 +265,15 @@ proc mean_arrival_report {label} {
     [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 }
 
+# A level whose top balances to the block's own figure has no aim (mean_arrival_target empty).
 set report [open $reports/mean_arrival.rpt w]
 mean_arrival_report "tree as built"
 set depth 0
-foreach level [tree_levels] {
+set levels {}
+if {$mean_arrival_target ne ""} {
+  set levels [tree_levels]
+}
+foreach level $levels {
   if {[mean_clock_arrival clk slow] <= $mean_arrival_target + $mean_arrival_allowance} break
   foreach inst $level {
     set master [[$inst getMaster] getName]
@@ -283,7 +288,7 @@ foreach level [tree_levels] {
 }
 close $report
 set mean_arrival [mean_clock_arrival clk slow]
-if {abs($mean_arrival - $mean_arrival_target) > $mean_arrival_allowance} {
+if {$mean_arrival_target ne "" && abs($mean_arrival - $mean_arrival_target) > $mean_arrival_allowance} {
   error [format "mean clk arrival at SS %.1f ps, more than %.1f ps from the aim of %.1f ps" \
     $mean_arrival $mean_arrival_allowance $mean_arrival_target]
 }

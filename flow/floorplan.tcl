@@ -48,6 +48,13 @@ puts $report [format "utilization_start %.4f" $utilization_start]
 puts $report [format "macro_row_top_um %.3f" $macro_row_top]
 puts $report "slice_rows $slice_rows"
 close $report
+set report [open $reports/regions.rpt w]
+dict for {name boxes} $regions {
+  foreach box $boxes {
+    puts $report [format "region %s %.3f %.3f %.3f %.3f" $name {*}$box]
+  }
+}
+close $report
 if {$slice_rows < $max_slice_rows} {
   utl::warn IFP 9001 "the lane slices get $slice_rows rows, not $max_slice_rows, above the macro row"
 }

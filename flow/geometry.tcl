@@ -46,3 +46,19 @@ set free_rows [expr {int(floor(($core_top - $macro_row_top - $macro_halo) / $row
 set slice_rows [expr {min($max_slice_rows, $free_rows / $lanes)}]
 set slice_height [expr {$slice_rows * $row_height}]
 set band_bottom [expr {$core_top - $lanes * $slice_height}]
+
+# REGIONS
+# The parts of the core that the region budget fills, each a list of boxes in um: the lane band
+# west and east of the transmit RAMs' east edge, the two logic channels, the rows above the
+# coefficient RAM and the spare rows above the other macros. Halos are left out.
+set tx_east [expr {$tx1_x + $tx_width}]
+set coef_top [expr {$core_bottom + $coef_height}]
+set regions [dict create \
+  band_west [list [list $core_left $band_bottom $tx_east $core_top]] \
+  band_east [list [list $tx_east $band_bottom $core_right $core_top]] \
+  capture_channel [list [list [expr {$tx0_x + $tx_width + $macro_halo}] $core_bottom [expr {$tx1_x - $macro_halo}] $band_bottom]] \
+  coefficient_channel [list [list [expr {$fb_x + $fb_width + $macro_halo}] $core_bottom [expr {$coef_x - $macro_halo}] $band_bottom]] \
+  above_coefficient_ram [list [list [expr {$coef_x - $macro_halo}] [expr {$coef_top + $macro_halo}] $core_right $band_bottom]] \
+  above_west_macros [list \
+    [list $core_left [expr {$core_bottom + $tx_height + $macro_halo}] [expr {$tx0_x + $tx_width + $macro_halo}] $band_bottom] \
+    [list [expr {$tx1_x - $macro_halo}] [expr {$macro_row_top + $macro_halo}] [expr {$fb_x + $fb_width + $macro_halo}] $band_bottom]]]

@@ -28,8 +28,8 @@ foreach {layer width spacing pitch span} [list \
     M5 0.12 0.072 $strap_pitch $core_width \
     M6 0.288 0.096 $m6_pitch $core_height \
     M7 0.544 0.192 $mesh_pitch $core_width \
-    M8 1.6 1.0 $mesh_pitch $core_height \
-    M9 1.6 1.0 $supply_pin_pitch $core_width] {
+    M8 $supply_strap_width 1.0 $m8_pitch $core_height \
+    M9 $supply_strap_width 1.0 $supply_pin_pitch $core_width] {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset [centred $span $pitch $width $spacing]
 }

@@ -60,15 +60,20 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # SOUTH EDGE
-# Feedback pins face the feedback RAMs, sequencing pins follow them east, and the clock sits at
-# the centre between the reset and the scan enable.
+# Feedback pins face the feedback RAMs, sequencing pins follow them east, and the clock sits between
+# the reset and the scan enable: at the centre of the die on the full outline, and on a narrower die
+# at the same distance from the feedback pins as there (south_group_anchor in the level's settings).
 set feedback [concat [bus fb_data [bus_width fb_data]] fb_valid]
 set sequencing [concat [bus seq_set [bus_width seq_set]] seq_hold seq_fb_sync seq_swap [bus seq_active_set [bus_width seq_active_set]]]
 set feedback_start [expr {$fb_x + $fb_width + $macro_halo}]
 place_row $feedback $pin_layer_horizontal south $feedback_start $edge_pin_pitch
 place_row $sequencing $pin_layer_horizontal south [expr {$feedback_start + ([llength $feedback] + 4) * $edge_pin_pitch}] $edge_pin_pitch
 
-set centre [expr {$die_width / 2}]
+switch $south_group_anchor {
+  centre   { set centre [expr {$die_width / 2}] }
+  feedback { set centre [expr {$feedback_start + $south_group_offset}] }
+  default  { error "south_group_anchor is $south_group_anchor, not centre or feedback" }
+}
 place_row {rst_n clk scan_en} $pin_layer_horizontal south [expr {$centre - 4 * $edge_pin_pitch}] [expr {4 * $edge_pin_pitch}]
 
 # Chain ends alternate in and out, east of the clock.
@@ -79,6 +84,8 @@ foreach in [bus scan_in [bus_width scan_in]] out [bus scan_out [bus_width scan_o
 place_row $scan $pin_layer_horizontal south [expr {$centre + 8 * $edge_pin_pitch}] $edge_pin_pitch
 
 # NORTH EDGE
+# The ring pins stand at the centre of the die.
+set centre [expr {$die_width / 2}]
 set ring [concat ring_clk ring_rst_n [bus ring_in_data 8] ring_in_valid [bus ring_out_data 8] ring_out_valid]
 place_row $ring $pin_layer_horizontal north [expr {$centre - [llength $ring] / 2 * $edge_pin_pitch}] $edge_pin_pitch
 

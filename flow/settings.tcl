@@ -7,8 +7,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG* SDFL*}
 
 # FLOORPLAN
-# The outline was sized at RTL freeze for 54% start utilization at an aspect of 1.5, and is fixed.
-set die_size {168.885 112.590}
+# The outline, the macro row, the stage centres, the grid's pitches and the clock's aim are each
+# level's own, in flow/levels/LEVEL.tcl, which the end of this file reads.
 set core_margin 2.16                ;# die edge to core, eight rows
 set row_height 0.27
 set lanes 8
@@ -31,8 +31,6 @@ set pin_track 0.048                  ;# M4 and M5 track pitch
 # The halo keeps rows off every macro edge. The channels in front of the pins leave room for the
 # hold buffers that every SRAM input needs (about 50 ps at each corner).
 set macro_halo 2.16
-set capture_channel 24.0            ;# between the transmit RAMs, pins facing
-set macro_gap 4.32                  ;# between macros whose facing edges carry no pins
 set macros {
   u_tx_ram0  fakeram_256x128 MY
   u_tx_ram1  fakeram_256x128 R0
@@ -47,10 +45,6 @@ set tap_distance 25
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_pitch 10.8                 ;# M5
-set m6_pitch 5.4
-set mesh_pitch 10.8                  ;# M7 and M8
-set supply_pin_pitch 5.4             ;# M9
 
 # SCAN
 set scan_enable scan_en
@@ -75,7 +69,6 @@ set slice_registers {
   out_q       4 16
   valid_q     4 5
 }
-set stage_centres {0.38 0.61 0.78 0.885 0.955}   ;# share of the core width from the west
 set staggered_stage 1
 set lane_stagger 10.8                            ;# odd lanes, east
 
@@ -94,10 +87,6 @@ set sram_tap_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}   ;# inputs of 0.5 an
 set sram_register_delay 1.0          ;# ps the SRAM clocks may add to the latest register
 set clock_max_skew 40
 set clock_max_slew 50                ;# at SS, under the constraints' 60 ps
-# The tree's estimate of the mean clk arrival at SS read 7.0 ps under the sign-off's figure on the
-# same routed layout (run R21), so it aims 7 ps under the middle of the window, 187 ps.
-set mean_arrival_target 180.0
-set mean_arrival_allowance 4.0
 
 # The hold margin comes on top of the constraints' 8 ps of hold uncertainty. At 10 ps, 982 endpoints
 # of the folded layout took hold buffers although they had 5 to 10 ps of slack without them.
@@ -119,3 +108,13 @@ set fill_cells {
 # The last repair on the routed layout aims at the sign-off limits, with the flow's hold margin.
 set eco_setup_margin 0
 set eco_hold_margin $hold_margin
+
+# LEVEL
+# Synthesis serves both levels and reads none of this.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+  set level $::env(LEVEL)
+  if {![file exists flow/levels/$level.tcl]} {
+    error "no settings for the level $level"
+  }
+  source flow/levels/$level.tcl
+}

@@ -106,14 +106,27 @@ foreach {register stage word} $slice_registers {
   }
 }
 
+# The odd lanes' columns of the staggered stage are cleared of taps one after another, each east of
+# the one before, so that a column moved by a tap cannot land on the next.
 set column_x {}
+set odd_column_x {}
 dict for {stage columns} $stage_columns {
   set centre [expr {$core_left + [lindex $stage_centres $stage] * ($core_right - $core_left)}]
   set x [expr {round($centre - [llength $columns] * $column_pitch / 2.0)}]
   set x [expr {$x - $x % round(0.054 * $dbu)}]
+  set odd_next {}
   foreach column $columns {
     set x [clear_of_taps $x $column_width]
     dict set column_x {*}$column $x
+    if {$stage == $staggered_stage} {
+      set odd_x [expr {$x + round($lane_stagger * $dbu)}]
+      if {$odd_next ne "" && $odd_x < $odd_next} {
+        set odd_x $odd_next
+      }
+      set odd_x [clear_of_taps $odd_x $column_width]
+      dict set odd_column_x {*}$column $odd_x
+      set odd_next [expr {$odd_x + $column_pitch}]
+    }
     set x [expr {$x + $column_pitch}]
   }
 }
@@ -128,9 +141,11 @@ dict for {key bits} $found {
     lassign $entry bit inst
     set bit [expr {$bit - [dict get $lowest $register]}]
     set offset [expr {$bit % $word}]
-    set x [dict get $column_x $register [expr {$bit / $word}] [expr {$offset / $slice_rows}]]
+    set column [list $register [expr {$bit / $word}] [expr {$offset / $slice_rows}]]
     if {$lane % 2 && [dict get $register_stage $register] == $staggered_stage} {
-      set x [clear_of_taps [expr {$x + round($lane_stagger * $dbu)}] $column_width]
+      set x [dict get $odd_column_x {*}$column]
+    } else {
+      set x [dict get $column_x {*}$column]
     }
     set y [expr {$slice_top - ($offset % $slice_rows + 1) * $row_step}]
     $inst setOrient [dict get $row_orient $y]
@@ -144,6 +159,9 @@ set report [open $reports/slices.rpt w]
 puts $report "placed $placed"
 dict for {register columns} $column_x {
   puts $report "$register $columns"
+}
+dict for {register columns} $odd_column_x {
+  puts $report "$register in odd lanes $columns"
 }
 close $report
 

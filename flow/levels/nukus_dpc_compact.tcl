@@ -1,0 +1,37 @@
+# VERSION 2.0, THE COMPACT DERIVATIVE OF RELEASE 1.3
+# Read at the end of flow/settings.tcl. The outline, macro row and stage centres follow from the
+# region budget (specification, section Floorplan of the compact derivative).
+
+# OUTLINE
+# 85% of the full outline's area at its height, so that the west and east pins keep their places.
+set die_size {143.500 112.590}
+
+# MACRO ROW
+# The order and turns of 1.3. The capture channel is 6 um narrower, and the channel between the
+# feedback and coefficient RAMs takes what is left of the width.
+set capture_channel 18.0
+set macro_gap 4.32
+
+# PINS
+# The south group stands where it stands in 1.3 against the feedback RAMs' pin edge: the clock
+# 1.5725 um east of the first feedback pin's place.
+set south_group_anchor feedback
+set south_group_offset 1.5725
+
+# SLICES
+# Stage 0 over the transmit and feedback RAMs, stage 1 over the coefficient channel and the rows above
+# the coefficient RAM, and stages 2 to 4 over those rows.
+set stage_centres {0.3797 0.6240 0.8245 0.9007 0.9582}
+
+# POWER GRID
+set strap_pitch 10.8                 ;# M5
+set m6_pitch 5.4
+set mesh_pitch 10.8                  ;# M7
+set m8_pitch 10.8
+set supply_pin_pitch 5.4             ;# M9
+set supply_strap_width 1.6           ;# M8 and M9, 1.0 um apart
+
+# CLOCK TREE
+# The top balances to the derivative's own mean clk arrival, so the tree has no aim.
+set mean_arrival_target {}
+set mean_arrival_allowance {}
