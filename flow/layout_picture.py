@@ -1,7 +1,6 @@
-import collections
 import itertools
 import os
-import re
+import sys
 
 import pya
 
@@ -19,167 +18,22 @@ UNITS += [
     ("other: clock tree, core reset, ties", 0x8C8C8C, r"u_core_rst_sync\."),
 ]
 OTHER = len(UNITS) - 1
-unit_patterns = [re.compile(pattern) for _, _, pattern in UNITS]
 
-# LEF
-# Size and class of every master, and the direction of its pins.
-masters = {}
-for lef in os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split():
-    macro = pin = None
-    for line in open(lef):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "MACRO":
-            macro = {"size": None, "class": "", "outputs": set()}
-            masters[words[1]] = macro
-        elif macro is None:
-            continue
-        elif words[0] == "SIZE":
-            macro["size"] = (float(words[1]), float(words[3]))
-        elif words[0] == "CLASS":
-            macro["class"] = " ".join(words[1:-1])
-        elif words[0] == "PIN":
-            pin = words[1]
-        elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
-            macro["outputs"].add(pin)
-        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-            pin = None
+# CELLS AND UNITS
+# The project's scripts folder holds the reading of the LEF and DEF and the attribution of cells to
+# units, which the region budget shares.
+sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
+import unit_map
 
-# DEF
-# Placement and connectivity only. Escapes in names are dropped, so that bus bits read as in the RTL.
-def unescape(name):
-    return name.replace("\\", "")
+masters = unit_map.read_lefs(os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split())
+placed = unit_map.read_def(os.environ["PICTURE_DEF"])
+dbu, die, rows, cells = placed["dbu"], placed["die"], placed["rows"], placed["cells"]
+core = unit_map.core_box(rows)
+unit, physical, counts = unit_map.assign_units(placed, masters, [pattern for _, _, pattern in UNITS], OTHER)
 
-section = None
-dbu = 1000
-rows = []
-cells = {}
-nets = []
-statement = ""
-collecting = False
-for line in open(os.environ["PICTURE_DEF"]):
-    words = line.split()
-    if not words:
-        continue
-    if section is None:
-        if words[0] == "UNITS":
-            dbu = int(words[3])
-        elif words[0] == "DIEAREA":
-            die = [int(words[i]) for i in (2, 3, 6, 7)]
-        elif words[0] == "ROW":
-            x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
-            rows.append((x, y, x + count * step))
-        elif words[0] in ("COMPONENTS", "NETS"):
-            section = words[0]
-        continue
-    if words[0] == "END" and words[1] == section:
-        section = None
-        continue
-    if section == "COMPONENTS":
-        statement += " " + line.strip()
-        if not statement.rstrip().endswith(";"):
-            continue
-        words = statement.split()
-        statement = ""
-        place = words.index("(")
-        cells[unescape(words[1])] = {"master": words[2], "x": int(words[place + 1]), "y": int(words[place + 2])}
-    elif section == "NETS":
-        if words[0] == "-":
-            nets.append([])
-            collecting = True
-            words = words[2:]
-        if not collecting:
-            continue
-        for index, word in enumerate(words):
-            if word == "+" or word == ";":
-                collecting = False
-                break
-            if word == "(":
-                nets[-1].append((unescape(words[index + 1]), words[index + 2]))
-
-row_bottoms = sorted({row[1] for row in rows})
-row_height = min(upper - lower for lower, upper in zip(row_bottoms, row_bottoms[1:]))
-core = [min(row[0] for row in rows), row_bottoms[0], max(row[2] for row in rows), row_bottoms[-1] + row_height]
-
-# GRAPH
-# Drivers and sinks of every net, by instance. Ports are left out.
-drives = collections.defaultdict(list)
-driven_by = collections.defaultdict(list)
-for net in nets:
-    drivers = [inst for inst, pin in net if inst != "PIN" and pin in masters[cells[inst]["master"]]["outputs"]]
-    sinks = [(inst, pin) for inst, pin in net if inst != "PIN" and pin not in masters[cells[inst]["master"]]["outputs"]]
-    for driver in drivers:
-        for sink, pin in sinks:
-            drives[driver].append((sink, pin))
-            driven_by[sink].append(driver)
-
-# NAMED CELLS
-unit = {}
-physical = set()
-for name, cell in cells.items():
-    kind = masters[cell["master"]]["class"]
-    if kind in ("CORE SPACER", "CORE WELLTAP"):
-        physical.add(name)
-    elif kind in ("CORE TIELOW", "CORE TIEHIGH"):
-        unit[name] = OTHER
-    else:
-        for index, pattern in enumerate(unit_patterns):
-            if pattern.match(name):
-                unit[name] = index
-                break
-named = len(unit)
-
-# CLOCK TREE
-# Every unnamed cell reached from the clock ports through buffers, inverters and clock gates. Named
-# clock gates keep their unit.
-clock_tree = set()
-frontier = [inst for net in nets if ("PIN", "clk") in net or ("PIN", "ring_clk") in net
-            for inst, pin in net if inst != "PIN"]
-seen = set()
-while frontier:
-    inst = frontier.pop()
-    if inst in seen:
-        continue
-    seen.add(inst)
-    master = cells[inst]["master"]
-    if not master.startswith(("BUF", "INV", "ICG")):
-        continue
-    if inst not in unit:
-        unit[inst] = OTHER
-        clock_tree.add(inst)
-    frontier.extend(sink for sink, pin in drives[inst])
-
-# UNNAMED CELLS
-# An unnamed cell takes the unit of the nearest labelled cells in its fan-out, by a breadth-first
-# search that stops at labelled cells (every register is one), and by majority where several are
-# equally near, the lower unit winning a tie. A cell whose fan-out reaches none takes the nearest in
-# its fan-in the same way.
-def spread(neighbours):
-    assigned = split = 0
-    frontier = sorted(name for name in unit if name not in clock_tree)
-    while frontier:
-        votes = collections.defaultdict(collections.Counter)
-        for name in frontier:
-            for other in neighbours[name]:
-                if other not in unit and other not in physical:
-                    votes[other][unit[name]] += 1
-        for other, count in votes.items():
-            unit[other] = min(count, key=lambda index: (-count[index], index))
-            split += len(count) > 1
-        assigned += len(votes)
-        frontier = sorted(votes)
-    return assigned, split
-
-by_fanout, split_fanout = spread(driven_by)
-by_fanin, split_fanin = spread({name: [sink for sink, pin in drives[name]] for name in cells})
-unassigned = [name for name in cells if name not in unit and name not in physical]
-for name in unassigned:
-    unit[name] = OTHER
-
-print(f"cells {len(cells)}, of which fill, decap and tap {len(physical)}")
-print(f"by name {named}, clock tree {len(clock_tree)}, by fan-out {by_fanout}, by fan-in {by_fanin}, "
-      f"unassigned {len(unassigned)}, split votes {split_fanout + split_fanin}")
+print(f"cells {counts['cells']}, of which fill, decap and tap {counts['physical']}")
+print(f"by name {counts['named']}, clock tree {counts['clock_tree']}, by fan-out {counts['by_fanout']}, "
+      f"by fan-in {counts['by_fanin']}, unassigned {counts['unassigned']}, split votes {counts['split']}")
 for index, (label, _, _) in enumerate(UNITS):
     print(f"{sum(1 for value in unit.values() if value == index):8d} {label}")
 
