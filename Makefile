@@ -2,7 +2,27 @@ SHELL := /bin/bash
 DESIGN := nukus_dpc
 TAPS ?= 4
 THREADS := 8
-BUILD := build/flow
+
+# LEVELS
+# Release 1.3 on the full outline (nukus_dpc) and the compact derivative of version 2.0
+# (nukus_dpc_compact) are built from one synthesis by the same scripts, each level with its settings
+# in flow/levels/LEVEL.tcl, its sign-off configuration in signoff/LEVEL.toml and its results in a
+# folder of its own. Targets that name no level build nukus_dpc; signoff, handoff, flow-ci and ci
+# take both.
+LEVELS := nukus_dpc nukus_dpc_compact
+LEVEL ?= nukus_dpc
+ifeq ($(LEVEL),nukus_dpc)
+LEVEL_OUT := build
+else ifeq ($(LEVEL),nukus_dpc_compact)
+LEVEL_OUT := build/compact
+else
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+OTHER_LEVEL := $(filter-out $(LEVEL),$(LEVELS))
+export LEVEL
+SYNTH_BUILD := build/flow
+BUILD := $(LEVEL_OUT)/flow
+SIGNOFF_OUT := build/signoff/$(LEVEL)
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
@@ -54,23 +74,29 @@ kit-check-bad:
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or its words change, so stages follow
-# content and not dates.
-STAMPS := $(BUILD)/stamps
+# content and not dates. Each make writes its own scratch copy, so that the two levels' makes can
+# weigh the shared synthesis stamp side by side.
+MAKE_PID := $(shell echo $$PPID)
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.$(MAKE_PID)
+	@if cmp -s $$@.$(MAKE_PID) $$@; then rm $$@.$(MAKE_PID); else mv $$@.$(MAKE_PID) $$@; fi
 endef
 
 # SYNTHESIS
-NETLIST := $(BUILD)/synth/$(DESIGN).v
+# One synthesis, in the folder of the full outline, feeds both levels' layouts. It reads no level's
+# settings.
+STAMPS := $(SYNTH_BUILD)/stamps
+NETLIST := $(SYNTH_BUILD)/synth/$(DESIGN).v
+SYNTH_STAGES := $(SYNTH_BUILD)/synth/stages
 $(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl,TAPS=$(TAPS) $(SYNTH_LIBS)))
 
 $(NETLIST): $(STAMPS)/synth.sha
-	@mkdir -p $(BUILD)/synth $(BUILD)/logs
-	$(SYNTH) $@ $(BUILD)/synth/stages $(BUILD)/reports/synth > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(BUILD)/logs/synth.log
+	@mkdir -p $(SYNTH_BUILD)/synth $(SYNTH_BUILD)/logs
+	LEVEL= $(SYNTH) $@ $(SYNTH_STAGES) $(SYNTH_BUILD)/reports/synth > $(SYNTH_BUILD)/logs/synth.log 2>&1 || { tail -20 $(SYNTH_BUILD)/logs/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_BUILD)/logs/synth.log
+STAMPS := $(BUILD)/stamps
 
 synth: $(NETLIST)
 
@@ -78,7 +104,7 @@ synth: $(NETLIST)
 # Each stage reads the database of the one before and writes its own, and is redone when that or one
 # of its scripts changes (a third argument names further inputs). Stages from the clock tree on also
 # read the fast corner, for hold.
-COMMON := flow/settings.tcl flow/setup.tcl flow/geometry.tcl $(CONSTRAINTS)
+COMMON := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/setup.tcl flow/geometry.tcl $(CONSTRAINTS)
 stage_db = $(BUILD)/$(1).odb
 
 define stage
@@ -176,16 +202,18 @@ $(EQUIV_NETLIST): $(STAMPS)/equiv_netlist.sha
 	  || { tail -20 $(BUILD)/logs/equiv_netlist.log; exit 1; }
 
 equiv: $(EQUIV_NETLIST) $(NETLIST)
-	$(call run_equiv,$(BUILD)/equiv/run,$(EQUIV_NETLIST),$(BUILD)/synth/stages)
+	$(call run_equiv,$(BUILD)/equiv/run,$(EQUIV_NETLIST),$(SYNTH_STAGES))
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps on the placed DEF, in every mode and corner.
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $< > $(BUILD)/logs/early.log 2>&1 || { grep -E '^(FAIL|SIGNOFF)|fail ' $(BUILD)/logs/early.log; exit 1; }
+	signoff run signoff/$(LEVEL).toml --early $< > $(BUILD)/logs/early.log 2>&1 || { grep -E '^(FAIL|SIGNOFF)|fail ' $(BUILD)/logs/early.log; exit 1; }
 	@tail -1 $(BUILD)/logs/early.log
 
 # FLOW IN CI
-flow-ci: place equiv check-floorplan check-floorplan-broken early
+# Each level through global placement to its placed netlist's equivalence, floorplan check and early
+# sign-off, the two levels side by side from one synthesis (section BOTH LEVELS).
+FLOW_CI_STEPS := place equiv check-floorplan check-floorplan-broken check-floorplan-broken-sat check-floorplan-outline-bad early
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -219,7 +247,7 @@ hold-probe: $(ROUTED)
 PROBE_PERIOD_PS ?= 800
 PROBE_SLACK_PS ?= 50
 PROBE_LAYOUT ?= $(ROUTED)
-PROBE_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+PROBE_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 PROBE_REPORTS ?= $(BUILD)/reports/period_probe
 .PHONY: period-probe
 period-probe:
@@ -232,13 +260,15 @@ period-probe:
 	  head -3 $(PROBE_REPORTS)/period_probe_$$mode.rpt; \
 	done
 
-# The README's picture: the final layout with its cells coloured by unit, drawn from the DEF and
-# committed with this rule.
-doc/layout.png: $(ROUTED_DEF) flow/layout_picture.py
+# The README's pictures: each level's final layout with its cells coloured by unit, drawn from the DEF
+# and committed with this rule.
+LAYOUT_PICTURE_nukus_dpc := doc/layout.png
+LAYOUT_PICTURE_nukus_dpc_compact := doc/layout_compact.png
+$(LAYOUT_PICTURE_$(LEVEL)): $(ROUTED_DEF) flow/layout_picture.py scripts/unit_map.py
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py > $(BUILD)/logs/layout_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
 
-layout-picture: doc/layout.png
+layout-picture: $(LAYOUT_PICTURE_$(LEVEL))
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, Liberty and SPEF at SS and FF, and the constraints by mode, all from the
@@ -246,7 +276,7 @@ layout-picture: doc/layout.png
 # views.done records the layout that the views were written from.
 # The rules write the views of the layout that HANDOFF_DB, HANDOFF_DEF and HANDOFF_GDS name into
 # HANDOFF, and each layout has a stamp of its own.
-HANDOFF := build/handoff
+HANDOFF := build/handoff/$(LEVEL)
 HANDOFF_DB := $(ROUTED)
 HANDOFF_DEF := $(ROUTED_DEF)
 HANDOFF_GDS := $(GDS)
@@ -275,7 +305,7 @@ $(HANDOFF)/views.done: $(STAMPS)/$(HANDOFF_STAMP).sha
 handoff-views: $(HANDOFF)/views.done
 	@find $(HANDOFF) -type f ! -path '*/logs/*' ! -name views.done | sort
 
-handoff: handoff-views
+handoff-level: handoff-views
 
 # The views are read back as a top reads them, in a fresh OpenROAD session: the LEF and both Liberty
 # views, then the netlist with each SDC and each SPEF. The kit's own libraries warn of timing groups
@@ -290,18 +320,24 @@ handoff-check: $(HANDOFF)/views.done flow/views_check.tcl
 # and read back. OWN_CHECK_TARGETS names the project's own checks that belong to it; make -k runs all of
 # them even where the run fails.
 SIGNOFF_FLAGS ?=
-OWN_CHECK_TARGETS ?= check-floorplan check-floorplan-broken check-floorplan-broken-sat check-clock-tree check-clock-tree-bad \
-  check-vt check-vt-bad scan-shift scan-shift-bad xcheck xcheck-bad filter-compare filter-compare-bad filter-clip-bad \
-  take-bad bench-random equiv-bad load-check load-check-bad congestion-final congestion-final-bad power-split \
-  lef-drop-in lef-drop-in-bad mean-arrival mean-arrival-bad reset-check reset-check-bad reset-check-short \
-  multicycle-check multicycle-bad engine-count engine-count-bad
+# Checks of one level's layout, and those of the RTL and bench, which serve both levels and run once.
+LAYOUT_CHECK_TARGETS := check-floorplan check-floorplan-broken check-floorplan-broken-sat check-floorplan-outline-bad \
+  check-clock-tree check-clock-tree-bad check-vt check-vt-bad scan-shift scan-shift-bad equiv-bad load-check load-check-bad \
+  congestion-final congestion-final-bad power-split
+# Release 1.3 replaces 1.1 unchanged and keeps its mean clock arrival; the derivative keeps 1.3's pins
+# and is sized by the region budget.
+LEVEL_CHECK_TARGETS_nukus_dpc := lef-drop-in lef-drop-in-bad mean-arrival mean-arrival-bad
+LEVEL_CHECK_TARGETS_nukus_dpc_compact := pin-check pin-check-bad region-budget region-budget-bad
+RTL_CHECK_TARGETS := xcheck xcheck-bad filter-compare filter-compare-bad filter-clip-bad take-bad bench-random \
+  reset-check reset-check-bad reset-check-short multicycle-check multicycle-bad engine-count engine-count-bad
+OWN_CHECK_TARGETS ?= $(LAYOUT_CHECK_TARGETS) $(LEVEL_CHECK_TARGETS_$(LEVEL))
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 signoff-run: $(GDS) $(NETLIST) handoff-check
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|OPEN)|^ +(fail|error) ' $(SIGNOFF_LOG); tail -1 $(SIGNOFF_LOG); exit $$status
 
-signoff: signoff-run $(OWN_CHECK_TARGETS)
+signoff-level: signoff-run $(OWN_CHECK_TARGETS)
 
 # OWN CHECKS
 # The targets that sign-off does not measure, on the routed layout.
@@ -311,7 +347,7 @@ include scripts/handoff.mk
 # POWER SPLIT
 # The sign-off's power by category, from its instance list, with each SRAM's clock-pin share. It
 # reads the run of the same layout, so make signoff writes it after that run.
-POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_SPLIT := $(OWN_CHECKS)/power_split.txt
 .PHONY: power-split
 power-split:
@@ -513,7 +549,7 @@ engine-count-bad: $(VERIFY)/engine.f
 # Every step runs, and the summary counts them.
 CI_STEPS := kit-check-bad bench bench-four-state sram-enable-bad filter-compare filter-compare-bad filter-clip-bad take-bad bench-random \
   reset-check reset-check-bad reset-check-short multicycle-check multicycle-bad engine-count engine-count-bad \
-  xcheck xcheck-bad place equiv check-floorplan check-floorplan-broken check-floorplan-broken-sat early
+  xcheck xcheck-bad flow-ci
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -581,7 +617,7 @@ EQUIV_FOLDER ?= $(EQUIV_BAD)/run
 EQUIV_INPUT ?= $(EQUIV_BAD)/netlist.v
 .PHONY: equiv-run
 equiv-run: $(NETLIST)
-	$(call run_equiv,$(EQUIV_FOLDER),$(EQUIV_INPUT),$(BUILD)/synth/stages)
+	$(call run_equiv,$(EQUIV_FOLDER),$(EQUIV_INPUT),$(SYNTH_STAGES))
 
 equiv-bad: $(EQUIV_NETLIST) $(NETLIST) tests/cases/flag_held.py
 	@mkdir -p $(EQUIV_BAD)
@@ -590,3 +626,112 @@ equiv-bad: $(EQUIV_NETLIST) $(NETLIST) tests/cases/flag_held.py
 	  echo "equivalence passed a held saturation flag"; exit 1; fi
 	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD)/run/equiv.log || { echo "equivalence failed for another cause"; tail -5 $(EQUIV_BAD)/make.log; exit 1; }
 	@grep -o 'Verdict: [A-Z-]*' $(EQUIV_BAD)/run/equiv.log | tail -1
+
+# FLOORPLAN CHECK OF THE OTHER LEVEL
+# The level's placed layout checked against the other level's settings and outline, which must fail
+# on the outline.
+check-floorplan-outline-bad: $(PLACED_DEF)
+	@if LEVEL=$(OTHER_LEVEL) CHECK_DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_outline_bad.log 2>&1; then \
+	  echo "the floorplan check passed the $(LEVEL) layout as $(OTHER_LEVEL)"; exit 1; fi
+	@grep -q '^FAIL outline: .* is not the $(OTHER_LEVEL) outline' $(BUILD)/logs/check_outline_bad.log \
+	  || { echo "the floorplan check failed for another cause"; grep '^FAIL' $(BUILD)/logs/check_outline_bad.log; exit 1; }
+	@grep '^FAIL outline' $(BUILD)/logs/check_outline_bad.log
+
+# PINS OF THE DERIVATIVE
+# The level's pins against release 1.3's from the same commit: the west and east pins at 1.3's
+# places, layers and shapes, the north and south pins on their edges in 1.3's order. The reference is
+# the full outline's layout, which make signoff builds first; the check fails where it is missing.
+PIN_REFERENCE ?= build/flow/eco.def
+PIN_LAYOUT ?= $(ROUTED_DEF)
+.PHONY: pin-check pin-check-bad check-floorplan-outline-bad region-budget region-budget-bad
+pin-check: $(PIN_LAYOUT)
+	@mkdir -p $(OWN_CHECKS)
+	@test -f $(PIN_REFERENCE) || { echo "FAIL pins: no reference layout $(PIN_REFERENCE)"; exit 1; }
+	@scripts/pin_check --reference $(PIN_REFERENCE) --layout $< > $(OWN_CHECKS)/pins.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(OWN_CHECKS)/pins.log || tail -5 $(OWN_CHECKS)/pins.log; exit $$status
+
+# The broken layout has dac_data[37] one track north of its place, and the check must name it.
+pin-check-bad: $(PIN_LAYOUT) tests/cases/def_pin_moved.py
+	@mkdir -p $(BAD_CHECKS)
+	@test -f $(PIN_REFERENCE) || { echo "FAIL pins: no reference layout $(PIN_REFERENCE)"; exit 1; }
+	@python3 tests/cases/def_pin_moved.py $< $(BAD_CHECKS)/pin_moved.def > $(BAD_CHECKS)/pin_moved.edit.log 2>&1 \
+	  || { cat $(BAD_CHECKS)/pin_moved.edit.log; exit 1; }
+	@if scripts/pin_check --reference $(PIN_REFERENCE) --layout $(BAD_CHECKS)/pin_moved.def > $(BAD_CHECKS)/pin_moved.log 2>&1; then \
+	  echo "the pin check passed dac_data[37] moved"; exit 1; fi
+	@grep -q '^FAIL west_east: 1 dac_data\[37\] at ' $(BAD_CHECKS)/pin_moved.log \
+	  || { echo "the pin check failed for another cause"; grep '^FAIL' $(BAD_CHECKS)/pin_moved.log; exit 1; }
+	@grep '^FAIL' $(BAD_CHECKS)/pin_moved.log
+
+# REGION BUDGET
+# The cell area of each unit on release 1.3's final layout, from the sign-off's instance list of that
+# layout, assigned to the regions of this level's floorplan at the placer's target density, beside
+# the level's own placement in the same regions (specification, section Floorplan of the compact
+# derivative). What a region of the derivative cannot hold spills to the regions next to it, in the
+# order of REGION_SPILLS. The reference is built and signed off first by make signoff.
+REGION_REFERENCE ?= build/flow/eco.def
+REGION_INSTANCES ?= build/signoff/nukus_dpc/power/instances.tsv
+REGION_REFERENCE_REGIONS ?= build/flow/reports/floorplan/regions.rpt
+REGION_DENSITY := $(shell awk '$$1 == "set" && $$2 == "place_density" { print $$3 }' flow/settings.tcl)
+REGION_SPILLS := capture_channel:band_west band_east:above_coefficient_ram,coefficient_channel \
+  coefficient_channel:above_coefficient_ram
+# $(call region_budget,SPILLS,OUT)
+region_budget = scripts/region_budget.py --reference $(REGION_REFERENCE) --instances $(REGION_INSTANCES) \
+  --reference-regions $(REGION_REFERENCE_REGIONS) --regions $(BUILD)/reports/floorplan/regions.rpt --density $(REGION_DENSITY) \
+  $(patsubst %,--spill %,$(1)) --placed $(PLACED_DEF) --lefs $(CELL_LEFS) $(MACRO_LEFS) --out $(2).txt > $(2).log 2>&1
+
+region-budget: $(PLACED_DEF)
+	@mkdir -p $(OWN_CHECKS)
+	@for file in $(REGION_REFERENCE) $(REGION_INSTANCES) $(REGION_REFERENCE_REGIONS); do \
+	  test -f $$file || { echo "FAIL region budget: no $$file"; exit 1; }; done
+	@$(call region_budget,$(REGION_SPILLS),$(OWN_CHECKS)/region_budget); status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(OWN_CHECKS)/region_budget.log || tail -5 $(OWN_CHECKS)/region_budget.log; exit $$status
+
+# The broken budget keeps every unit in its region of 1.3, without spills, and must find regions over
+# the density.
+region-budget-bad: $(PLACED_DEF)
+	@mkdir -p $(BAD_CHECKS)
+	@for file in $(REGION_REFERENCE) $(REGION_INSTANCES) $(REGION_REFERENCE_REGIONS); do \
+	  test -f $$file || { echo "FAIL region budget: no $$file"; exit 1; }; done
+	@if $(call region_budget,,$(BAD_CHECKS)/region_budget_unspilled); then \
+	  echo "the region budget passed the derivative without spills"; exit 1; fi
+	@grep '^FAIL region budget: over ' $(BAD_CHECKS)/region_budget_unspilled.log \
+	  || { echo "the region budget failed for another cause"; tail -3 $(BAD_CHECKS)/region_budget_unspilled.log; exit 1; }
+
+# BOTH LEVELS
+# make signoff builds and signs off the full outline first, since the derivative's pin check and
+# region budget read its layout, then the derivative, then runs the checks of the RTL and bench once.
+# make -k goes on through every level and check. make handoff writes each level's views into a
+# folder of its own under build/handoff.
+LEVEL_SIGNOFFS := $(LEVELS:%=signoff-level-%)
+LEVEL_HANDOFFS := $(LEVELS:%=handoff-level-%)
+.PHONY: signoff handoff flow-ci flow-ci-level signoff-level handoff-level $(LEVEL_SIGNOFFS) $(LEVEL_HANDOFFS)
+signoff: $(LEVEL_SIGNOFFS) $(RTL_CHECK_TARGETS)
+
+$(LEVEL_SIGNOFFS): signoff-level-%: $(NETLIST)
+	$(MAKE) --no-print-directory LEVEL=$* signoff-level
+
+handoff: $(LEVEL_HANDOFFS)
+
+$(LEVEL_HANDOFFS): handoff-level-%: $(NETLIST)
+	$(MAKE) --no-print-directory LEVEL=$* handoff-level
+
+# In CI both levels run their flow steps side by side, each with its log, and the derivative's pins are
+# then checked on the two placed layouts.
+FLOW_CI_LOGS := build/logs/flow_ci
+flow-ci: $(NETLIST)
+	@mkdir -p $(FLOW_CI_LOGS)
+	@pids=; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level flow-ci-level > $(FLOW_CI_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in $(LEVELS); do echo "-- $$level"; cat $(FLOW_CI_LOGS)/$$level.log; done; \
+	echo "-- pins of nukus_dpc_compact against nukus_dpc, placed"; \
+	$(MAKE) --no-print-directory LEVEL=nukus_dpc_compact pin-check pin-check-bad \
+	  PIN_REFERENCE=build/flow/detail_place.def PIN_LAYOUT=build/compact/flow/detail_place.def || failed=1; \
+	test $$failed -eq 0
+
+flow-ci-level:
+	@passed=0; failed=0; for step in $(FLOW_CI_STEPS); do \
+	  echo "== $(LEVEL) $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "FAILED: $(LEVEL) $$step"; fi; \
+	done; \
+	echo "$(LEVEL): $$passed passed, $$failed failed"; test $$failed -eq 0

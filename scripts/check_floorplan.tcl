@@ -34,17 +34,27 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # OUTLINE AND UTILIZATION
-# The die is the outline frozen with the RTL, sized for 54% at the start, and taps, scan and repair
-# may add at most ten points. Every instance counts, macros and taps included, so a filled layout
-# reads about 0.93 and is checked on its DEF from before the fill. The clock tree and repair cells
-# count there too, and the 1.0 routed layout without its fill reads 0.595 (0.568 when placed).
-set offenders {}
-lassign $die_size frozen_width frozen_height
-if {abs($die_width - $frozen_width) > 0.0005 || abs($die_height - $frozen_height) > 0.0005} {
-  lappend offenders [format "die %.3f x %.3f um is not the frozen %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
+# Each level has its own outline and placed-utilization window. The full outline was frozen with the
+# RTL, sized for 54% at the start, and taps, scan and repair may add at most ten points. The compact
+# outline of version 2.0 keeps the height and is sized by the region budget (specification, section
+# Floorplan of the compact derivative); it starts at 0.64, and the window is as wide. Every instance
+# counts, macros and taps included, so a filled layout reads about 0.93 and is checked on its DEF from
+# before the fill. The clock tree and repair cells count there too, and the 1.0 routed layout without
+# its fill reads 0.595 (0.568 when placed).
+set outlines {
+  nukus_dpc         {168.885 112.590 0.53 0.64}
+  nukus_dpc_compact {143.500 112.590 0.63 0.74}
 }
-if {$frozen_width != 168.885 || $frozen_height != 112.590} {
-  lappend offenders "settings give the die as $die_size"
+if {![dict exists $outlines $level]} {
+  error "no outline for the level $level"
+}
+lassign [dict get $outlines $level] frozen_width frozen_height lowest_use highest_use
+set offenders {}
+if {abs($die_width - $frozen_width) > 0.0005 || abs($die_height - $frozen_height) > 0.0005} {
+  lappend offenders [format "die %.3f x %.3f um is not the %s outline of %.3f x %.3f um" $die_width $die_height $level $frozen_width $frozen_height]
+}
+if {[lindex $die_size 0] != $frozen_width || [lindex $die_size 1] != $frozen_height} {
+  lappend offenders "settings give the die of $level as $die_size"
 }
 set area 0.0
 set fill 0
@@ -56,10 +66,10 @@ foreach inst [$block getInsts] {
   }
 }
 set used [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-if {$used < 0.53 || $used > 0.64} {
+if {$used < $lowest_use || $used > $highest_use} {
   lappend offenders [format "placed utilization %.3f%s" $used [expr {$fill ? " with $fill fill and decap cells" : ""}]]
 }
-puts [format "utilization %.3f, die %.3f x %.3f um, core %.3f x %.3f um" $used $die_width $die_height [um [$core dx]] [um [$core dy]]]
+puts [format "utilization %.3f, die %.3f x %.3f um, core %.3f x %.3f um, level %s" $used $die_width $die_height [um [$core dx]] [um [$core dy]] $level]
 verdict outline $offenders
 
 # MACROS
@@ -139,6 +149,9 @@ proc edge_of {x y} {
   lindex $best 0
 }
 
+# The clock pin stands at the centre of the south edge on the full outline, and on the compact one
+# at the same distance from the feedback RAMs' pin edge (flow/pins.tcl).
+set clock_x [expr {$south_group_anchor eq "centre" ? $die_width / 2 : $fb_x + $fb_width + $macro_halo + $south_group_offset}]
 set offenders {}
 foreach term [$block getBTerms] {
   set name [$term getName]
@@ -172,8 +185,8 @@ foreach term [$block getBTerms] {
       }
     }
     {^clk$} {
-      if {$edge ne "south" || abs($x - $die_width / 2) > 1.0} {
-        lappend offenders "$name [format %.2f $x] off the south centre"
+      if {$edge ne "south" || abs($x - $clock_x) > 1.0} {
+        lappend offenders "$name [format %.2f $x] off its place at [format %.2f $clock_x] on the south edge"
       }
     }
     {^ring_} {

@@ -8,7 +8,7 @@ SCAN_CHAIN_LIMIT := 400
 
 # INPUTS
 # The final routed layout and its netlist, as the fill stage writes them.
-OWN_CHECKS ?= build/own_checks
+OWN_CHECKS ?= $(LEVEL_OUT)/own_checks
 CHECK_LAYOUT ?= $(ROUTED_DEF)
 CHECK_NETLIST ?= $(FINAL_NETLIST)
 $(FINAL_NETLIST): $(ROUTED) ;

@@ -9,10 +9,10 @@
 # flow's extraction rather than sign-off's, which together move a port's slack by up to about 20 ps
 # at SS.
 LOAD_TOLERANCE_PS := 25
-LOAD_CHECKS ?= build/own_checks/load
+LOAD_CHECKS ?= $(OWN_CHECKS)/load
 LOAD_VIEWS ?= $(HANDOFF)
 LOAD_LAYOUT ?= $(ROUTED_DEF)
-LOAD_SIGNOFF ?= build/signoff/$(DESIGN)
+LOAD_SIGNOFF ?= $(SIGNOFF_OUT)
 LOAD_TOP := tests/cases/load_top.v
 
 # The top's netlist follows the block's ports in the RTL.
@@ -51,7 +51,7 @@ load-check-bad: $(LOAD_VIEWS)/views.done $(LOAD_TOP) tests/cases/lef_pins_moved.
 # released LEF, committed with the layout tool's notes.
 RELEASED_LEF := tools/reference/$(DESIGN)_1.1.lef
 DROP_IN_LEF ?= $(HANDOFF)/lef/$(DESIGN).lef
-DROP_IN_CHECKS ?= build/own_checks/drop_in
+DROP_IN_CHECKS ?= $(OWN_CHECKS)/drop_in
 $(HANDOFF)/lef/$(DESIGN).lef: $(HANDOFF)/views.done ;
 
 drop_in = scripts/lef_drop_in --lef $(1) --reference $(RELEASED_LEF) --release 1.1 --macro $(DESIGN) > $(2) 2>&1
@@ -79,7 +79,7 @@ lef-drop-in-bad: $(DROP_IN_LEF) $(RELEASED_LEF) tests/cases/lef_pin_shifted.py
 MEAN_ARRIVAL_SS_PS := 182.5
 MEAN_ARRIVAL_FF_PS := 111.9
 MEAN_ARRIVAL_LIMIT_PS := 10
-MEAN_ARRIVAL_CHECKS ?= build/own_checks/mean_arrival
+MEAN_ARRIVAL_CHECKS ?= $(OWN_CHECKS)/mean_arrival
 
 # $(call mean_arrival,SS FIGURE,FF FIGURE,FOLDER)
 define mean_arrival
