@@ -103,6 +103,18 @@ R25    e47e627      1.3 release      +28.3    0       +5.3    93 (final        0
                     run, sign-off                             placement)
                     (PASS), 32.7
                     mW
+R26    381aa84      2.0 first        +40.5    0       +4.4    130 / 90; 90     0      30,118  4,632 um2
+                    trial, sign-off                           (final
+                    (FAIL: record),                           placement)
+                    32.8 mW, IR
+                    1.435%
+R27    381aa84      2.0 grid trial,  n/a      n/a     n/a     n/a              n/a    30,017  not kept
+                    M8 at 5.4 um,
+                    IR 1.448%
+R28    5539127      2.0 record run,  +40.5    0       +4.4    90 (final        0      30,118  4,632 um2
+                    sign-off                                  placement)
+                    (PASS), 32.8
+                    mW
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -146,3 +158,7 @@ R22). R22's overflow was measured later by ``make congestion-final`` on its
 kept layout. R23 is the first layout of the 1.3 RTL. R24 wrote the sign-off record of 1.3 on the development
 build, and R25, from a clean checkout of the commit that holds that record,
 is the release run of 1.3.
+R26 is the first trial of the compact derivative, version 2.0, whose GR
+column gives the first global route and the one before detailed routing,
+then the final placement's; R27 is its grid trial, whose sign-off ran only
+the drop; R28 wrote the derivative's sign-off record on R26's layout.
