@@ -515,3 +515,89 @@ reading only. Each finding was fixed in the plan before the RTL changed.
        synthesis maps to LVT alone, and the layout's repair swaps where it
        finds a failing path (runs R21 and R22).
      - ``make check-vt`` on the final layout; the power split
+
+Review of the compact derivative
+--------------------------------
+
+The plan of version 2.0, the compact derivative of release 1.3, was reviewed
+against the requirements, the specification, the flow's floorplan, pin,
+slice and grid scripts, the floorplan check, the run records of 1.3 and 1.3's
+layout picture, by reading only. Each finding was fixed in the plan before
+the derivative's settings were written. The plan's first goal of 80% of the
+die area became 85% because of C1 and C2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Keeping the band's columns and moving the stage span west on a
+       130.8 um core puts stage 1 at 72.7 um over the feedback RAMs and
+       stage 2 at 100.7 um over the coefficient RAM, the arrangement that
+       overflowed by 1,370 tracks in run R06, since about 1,200 filter nets
+       must leave the band there and over an SRAM only M6 is free. The
+       channel left between the feedback and coefficient RAMs is 19.0 um,
+       narrower than one stage-1 wall.
+     - high
+     - The width follows from a budget of regions with stages 1 and 2 over
+       logic rows. The macro row and the stage centres are derived together
+       (specification, section Floorplan of the compact derivative), and the
+       first global route of a trial placement is compared with R06 and R23
+       before the width is frozen.
+     - ``make region-budget``; the trial's global route and congestion map
+       (run R26); ``make congestion-final`` on the final layout against
+       115 tracks
+   * - C2
+     - At 135.1 um the east side below the band must hold about 2,130 um2
+       of cells in 1,303 um2 of channel and 1,412 um2 above the coefficient
+       RAM, 0.70 when placed against the placer's 0.62, and the band cannot
+       take more at about 0.58.
+     - high
+     - The goal is 85% (at most 16,163 um2, about 143.5 um wide). The budget
+       with 1.3's macro row gives about 153 um, so the capture channel is
+       6 um narrower and the LMS engine's surplus goes into the band's west
+       part above the transmit RAMs.
+     - ``make region-budget`` and its broken case without spills (``make
+       region-budget-bad``); the trial's placed densities (run R26)
+   * - C3
+     - The block takes 1.51% of the 2% drop in 1.3. With fewer M9 straps and
+       a fifth more current density outside the macros, a drop that scales
+       with either reaches 1.8 to 2.0%, and leaves the top almost nothing.
+     - medium
+     - The grid is designed for the derivative and checked on a trial
+       layout. The block's own drop stays at most 1.51%, so that the top
+       keeps 0.49 points. M8 and M9 carry power alone and can tighten
+       without costing signal tracks.
+     - The sign-off's IR figure on the trial (run R26) and on the grid
+       trial (run R27); the integration notes' share of the drop
+   * - C4
+     - The floorplan check requires 168.885 x 112.590 um and a placed
+       utilization of 0.53 to 0.64, so it fails the derivative, which places
+       at about 0.67.
+     - medium
+     - The two departures from the specification's 54% and aspect of 1.5
+       are stated as intended, with the die area as the derivative's locked
+       outline target. The floorplan check takes an outline and a window for
+       each level, and 1.3's stay.
+     - ``make check-floorplan`` on both levels in CI, and ``make
+       check-floorplan-outline-bad``, which checks each level's layout
+       against the other level's outline and must fail
+   * - C5
+     - The pin script puts ``rst_n``, ``clk`` and ``scan_en`` at the die's
+       centre and the scan pins east of them. On a narrower die the group
+       falls under the feedback RAMs, apart from the feedback and sequencing
+       pins, whose place follows the macro row. The floorplan check would not
+       see it.
+     - low
+     - The south group is placed from the feedback RAMs' pin edge as in
+       1.3, with the clock pin in it, and the integration notes give the
+       derivative's positions. The floorplan check holds the clock pin to
+       that place.
+     - ``make pin-check``, which holds the west and east pins to 1.3's and
+       the north and south pins to their edges and order, and its broken
+       case with ``dac_data[37]`` one track north (``make pin-check-bad``)

@@ -15,11 +15,19 @@ in place. Timed at 909 ps, the 1.3 layout has +132.6 ps of setup slack at SS
 1.2 views are rebuilt from the commit that the README's table of releases
 names.
 
+Version 2.0 is a second part, the compact derivative of 1.3: the same
+netlist, function, clocks and port budgets on a die of 143.500 x
+112.590 um, 85% of 1.3's area, with the west and east pins at 1.3's places.
+Its macro and GDS cell are also named ``nukus_dpc``, so a top takes one part
+or the other. Section Compact derivative gives what differs; everything else
+in these notes holds for both parts.
+
 Views
 -----
 
 ``make handoff`` writes the views of version 1.3 from the final database under
-``build/handoff/``. Each is written in a session of its own, so each Liberty
+``build/handoff/nukus_dpc/``, and those of version 2.0 under
+``build/handoff/nukus_dpc_compact/``, with the same file names. Each is written in a session of its own, so each Liberty
 file holds one corner, and ``views.done`` records the layout that they came
 from.
 
@@ -225,3 +233,69 @@ lack the arcs named in the Resets and Scan sections, and the check lists
 them with the constraint that removes them. ``make load-check-bad`` moves
 ``tx_valid`` to the east edge of a copy of the LEF, and the check must fail
 on it.
+
+Compact derivative
+------------------
+
+Version 2.0 (level ``nukus_dpc_compact``) is built from the same synthesis
+as 1.3 and signed off from the same commit. Figures are those of its record
+run, R28, whose layout is that of run R26.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 143.500 x 112.590 um (16,156.7 um2, 85.0% of 1.3's), the core
+139.158 x 108.270 um inside the same margin of 2.16 um. The macro row keeps
+1.3's order and turns: ``u_tx_ram0`` (MY) at x = 2.16 um, an 18 um capture
+channel, ``u_tx_ram1`` (R0) at 36.88 um, the feedback RAMs (MY) at 57.94 um,
+the coefficient channel, and ``u_coef_ram`` (R0) at 108.05 um, against the
+core's east edge. The lane band keeps 9 rows a slice.
+
+The west pins are 1.3's: the same places, layers and shapes. The east pins
+are 1.3's at the same distance (0.042 um to the pin's centre) from the
+narrower die's east edge, at the same heights. The north and south pins keep
+their edges, layers, shapes and order:
+
+======================================  =====  ==============================
+Ports                                   Edge   Place on the derivative
+======================================  =====  ==============================
+``fb_*``, ``seq_*``, ``scan_*``,        south  x = 76.8 to 85.9 um, ``clk`` at
+``clk``, ``rst_n``                             78.396 um, 1.584 um east of
+                                               ``fb_data[0]`` as in 1.3
+``ring_*``                              north  x = 69.9 to 73.5 um, at the
+                                               centre of the edge
+======================================  =====  ==============================
+
+``make pin-check`` holds the derivative's pins to 1.3's layout from the same
+commit, and the load check reads the Pins table above for both parts.
+
+Clocks
+~~~~~~
+
+The top balances ``clk`` at its port registers to the derivative's own mean
+arrival: 190.0 ps at SS and 114.6 ps at FF from the clock pin (run R28). The
+window around the 1.1 figures binds 1.3 alone, and the derivative's tree
+has no aim. Insertion delay is at most 226.4 ps at SS, at ``u_tx_ram0``'s
+macro clock, skew 34.1 ps, and the clock-path transition at most 57.1 ps at
+SS, at an SRAM clock buffer, against 60 ps. The timing models hold these
+latencies in their arcs.
+
+Power
+~~~~~
+
+The M9 straps are 1.6 um wide and 5.4 um apart on each net, as on 1.3: 26
+VSS straps at x = 4.039 + 5.4k um and 25 VDD straps at x = 6.639 + 5.4k um
+(left edges), from y = 2.15 to 110.44 um. The top must join every one of
+them at the north and south edges. At the sustained workload the derivative
+draws 32.8 mW at 1.25 GHz and the typical corner (run R28). Its static drop
+is 1.435% of the supply (10.0 mV, on VSS) against the limit of 2%, so the
+top's own drop to the feed points must stay within the other 0.57 points.
+
+Views and load check
+~~~~~~~~~~~~~~~~~~~~
+
+The views are those of 1.3 in kind (section Views), under
+``build/handoff/nukus_dpc_compact/``. ``make LEVEL=nukus_dpc_compact
+load-check`` reads them with the same top at 800 ps, at SS and FF. On the
+layout of run R26 the model's port slacks agreed with the block's own sign-off within
+22.4 ps at SS (``seq_set[2]``) and 16.0 ps at FF, against 25 ps.

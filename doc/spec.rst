@@ -17,7 +17,9 @@ resource are listed in the Nukus-DPC interface document. This specification
 describes version 1.3, the 1.25 GHz speed grade of version 1.2. It has the
 function of version 1.1, which added a sticky saturation flag to version 1.0,
 and the SRAM clock gates of version 1.2. Version 1.2 runs its DAC at
-8.8 GS/s and the block at 1.1 GHz (909 ps).
+8.8 GS/s and the block at 1.1 GHz (909 ps). Version 2.0 is 1.3 on a smaller
+outline, as a second level ``nukus_dpc_compact``; only its floorplan differs
+(section Floorplan of the compact derivative).
 
 Parameters and names
 --------------------
@@ -606,10 +608,144 @@ The outline is a rectangle of aspect 1.5:1, long side east to west, fixed at
 RTL freeze. Transmit samples enter on the west edge and corrected samples
 leave on the east edge, both in lane order. The feedback ADC and sequencing
 pins sit on the south edge, the ring on the north edge, and ``clk`` at the
-centre of the south edge. Signals route on M1 to M7, with M8 and M9 for power.
+centre of the south edge (on version 2.0 at the same distance from the
+feedback pins as on 1.3). Signals route on M1 to M7, with M8 and M9 for power.
 
 The outline, the macro row and the lane slices are derived from the
 synthesized netlist in the integration notes, section Floorplan.
+
+Floorplan of the compact derivative
+-----------------------------------
+
+Version 2.0 is a second level, ``nukus_dpc_compact``, built from the same
+synthesis as release 1.3 with the same RTL, bench, function, clocks, port
+budgets, uncertainties and OCV. Its goal is a die of at most 16,163 um2,
+85% of 1.3's. It keeps 1.3's height of 112.590 um, so that the west and
+east pins, which follow the lane slices from the top of the core, keep their
+places, and takes the area out of the width. The derivative departs from two
+targets of this specification by intent: the 54% start utilization and the
+aspect of 1.5 belong to 1.3's outline, which stays. The derivative's outline
+target is its die area, which its sign-off limits hold.
+
+The width is set by the macro row and the regions around it, not by the lane
+band. The macros take 83.41 um of the width (three 16.72 um RAMs and the
+33.25 um coefficient RAM), the gap beside the feedback RAMs 4.32 um and the
+core margins 4.32 um. The rest are two logic channels: the capture channel
+between the transmit RAMs and the coefficient channel between the feedback
+RAMs and the coefficient RAM. Stages 1 and 2 of the band must stand above
+logic rows, never above an SRAM: about 1,200 filter nets cross the band
+there, the band carries about 550 of them, and the rest leave it southward,
+which over an SRAM only M6 can take (run R06).
+
+Region budget
+~~~~~~~~~~~~~
+
+``make region-budget`` takes the cell area of each unit on 1.3's final
+layout from the sign-off's instance list of that layout. The flat netlist
+names only registers, clock gates and SRAMs by unit, so every other cell
+takes the unit of the nearest named cells in its fan-out, as the layout
+picture colours them. Each cell counts in the region of 1.3's floorplan that
+its centre lies in, and each region's area moves to the region of the same
+name in the derivative's floorplan. The regions are the lane band west and
+east of the transmit RAMs' east edge, the two channels, the rows above the
+coefficient RAM and the spare rows above the other macros, each without the
+macro halos (``regions`` in ``flow/geometry.tcl``). What a region of the
+derivative cannot hold at the placer's target density of 0.62 spills to the
+regions beside it: the capture channel into the band's west part above the
+transmit RAMs, the band's east part and the coefficient channel into the rows
+above the coefficient RAM. The budget passes when every region ends at or
+under 0.62. Figures of run R26 (4,582.8 um2 of standard cells on 1.3's final
+layout):
+
+=========================  ========  =========  ==========  ========  ==========
+Region                     1.3 um2   2.0 rows   Budget um2  Budget    Placed
+                                     um2                    density   density
+=========================  ========  =========  ==========  ========  ==========
+Band, west part            214.9     1,000.0    298.6       0.299     0.416
+Band, east part            1,329.9   1,705.2    1,057.2     0.620     0.706
+Capture channel            837.3     1,215.4    753.5       0.620     0.522
+Coefficient channel        2,157.3   2,582.5    1,601.1     0.620     0.567
+Above the coefficient RAM  5.7       1,412.4    834.5       0.591     0.346
+Above the other macros     36.0      138.6      36.0        0.259     0.436
+All regions                4,582.8   8,054.0    4,581.0     0.569
+=========================  ========  =========  ==========  ========  ==========
+
+The placed density is the derivative's own placement before the clock tree
+and hold repair, which add about 7% of the cell area. The placer fills the
+band's east part above the budget and leaves the rows above the coefficient
+RAM below it, and the final placement's overflow stays within the limit
+(section Trial and freeze).
+
+Macro row and stage centres
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 1.3's 24 um capture channel the coefficient channel is 27.4 um wide
+between the macros (23.1 um of rows) at a core of 139.2 um, and the east side (the coefficient channel and the rows
+above the coefficient RAM) would have to hold 2,166 um2 in 3,467 um2 of rows,
+0.625, over the density. The capture channel is therefore 6 um narrower
+(``capture_channel`` 18 um): its 1.3 content of 837 um2 is then 0.69 of its
+rows, and the LMS engine's surplus of 84 um2 moves into the band's west part,
+which 1.3 leaves almost empty. The coefficient channel grows to 33.4 um
+between the macros (29.1 um of rows). The
+macro order, the turns of the macros, the 4.32 um gap beside the feedback
+RAMs and the halo of 2.16 um stay as in 1.3.
+
+The stages move with the channel. Stage 1's wall (14 columns at 1.566 um,
+odd lanes 10.8 um east) spans 78.0 to 111.5 um and stands over the
+coefficient channel (76.8 to 105.9 um) and the rows above the coefficient
+RAM, and stages 2 to 4 stand over those rows. Stage 0 stands over
+``u_tx_ram1`` and the feedback RAMs, as in 1.3. The gaps between stages hold
+each stage's logic and are narrower than 1.3's: 14.9 um from stage 0 to
+stage 1 (19.1 um in 1.3) and 3.5 um from the last column to the core's east
+edge (5.1 um). The stage centres are 0.3797, 0.6240, 0.8245, 0.9007 and
+0.9582 of the core width (``stage_centres`` in
+``flow/levels/nukus_dpc_compact.tcl``).
+
+===================  ==============================  ==============================
+Item                 1.3                             2.0
+===================  ==============================  ==============================
+Die                  168.885 x 112.590 um,           143.500 x 112.590 um,
+                     19,014.8 um2                    16,156.7 um2 (85.0%)
+Core                 164.538 x 108.270 um            139.158 x 108.270 um
+Aspect               1.5                             1.27
+Capture channel      24 um                           18 um
+Coefficient channel  52.7 um                         33.4 um
+Start utilization    0.540                           0.638
+===================  ==============================  ==============================
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+The west and east pins stand at their 1.3 places, layers and shapes, the
+east ones at the same distance from the narrower die's edge. The north and
+south pins keep their edges and their order. The south group is placed from
+the feedback RAMs' pin edge, as in 1.3, where the die's centre happens to
+fall 1.584 um east of the first feedback pin: on the derivative the clock
+stands at that distance from it, at x = 78.396 um (``south_group_anchor``
+and ``south_group_offset`` in the level's settings). The ring pins stay at
+the centre of the north edge. ``make pin-check`` holds these against 1.3's
+layout from the same commit.
+
+The standard cells' current density outside the macros rises by a fifth,
+and each supply net has 25 or 26 M9 straps in place of 30 or 31. The
+block's own static drop must stay at most 1.3's 1.51%, so that the top keeps
+0.49 points of the 2%. On the trial of run R26, with 1.3's grid, the drop
+was 1.435% (VSS) and 1.238% (VDD), with the worst points at clock leaf
+buffers and registers of the band, near the north feed row, where the rails
+and the straps below M8 set it. An M8 at half the pitch, which costs no
+signal track, gave 1.448% on the worse rail (run R27), so the derivative
+keeps 1.3's grid: M5 straps at 10.8 um, M6 at 5.4 um, M7 and M8 at 10.8 um,
+and M9 supply straps at 5.4 um, 1.6 um wide on M8 and M9.
+
+Trial and freeze
+~~~~~~~~~~~~~~~~
+
+The first trial placement (run R26) routed globally with 130 tracks over the
+adjusted capacity at the first global route, against 128 after the fix of
+run R06 and 112 for 1.3, and 90 at the final placement against the limit of
+115 and 1.3's 93. The overflow lies at the band's register walls, not over a
+channel or an SRAM, and setup at the flow's last stage was +31.1 ps, so the
+width was frozen at this trial.
 
 Clocking
 --------
