@@ -24,10 +24,14 @@ set south_group_offset 1.5725
 set stage_centres {0.3797 0.6240 0.8245 0.9007 0.9582}
 
 # POWER GRID
+# 1.3's grid but for M8, whose straps stand twice as close. M8 carries power alone, so this costs no
+# signal track, and it doubles the joints between the M7 mesh and the M9 supply straps. With 1.3's grid
+# the derivative's drop was 1.517% on VDD, over 1.3's 1.51%, and with this M8 1.448% (runs R27 and
+# R29). Halving the M5 pitch gave 1.169%, but its vias block M4 and the overflow rose to 126 tracks.
 set strap_pitch 10.8                 ;# M5
 set m6_pitch 5.4
 set mesh_pitch 10.8                  ;# M7
-set m8_pitch 10.8
+set m8_pitch 5.4
 set supply_pin_pitch 5.4             ;# M9
 set supply_strap_width 1.6           ;# M8 and M9, 1.0 um apart
 
