@@ -19,17 +19,17 @@ nukus_dpc,wire_length_um,244511
 nukus_dpc_compact,bench_cycles,9179
 nukus_dpc_compact,bench_latency_cycles,5
 nukus_dpc_compact,bench_samples_per_cycle,8
-nukus_dpc_compact,cell_area_um2,4631.64
+nukus_dpc_compact,cell_area_um2,4633.8
 nukus_dpc_compact,core_area_um2,15066.6
 nukus_dpc_compact,die_area_um2,16156.7
 nukus_dpc_compact,excepted_endpoints,3750
 nukus_dpc_compact,exceptions,12
-nukus_dpc_compact,hold_slack_ns,0.004444
+nukus_dpc_compact,hold_slack_ns,0.008982
 nukus_dpc_compact,max_delays_ns,0.8
 nukus_dpc_compact,multicycles,3
 nukus_dpc_compact,period_ns,0.8
-nukus_dpc_compact,power_mw,32.8157
-nukus_dpc_compact,setup_slack_ns,0.040464
+nukus_dpc_compact,power_mw,32.87
+nukus_dpc_compact,setup_slack_ns,0.045033
 nukus_dpc_compact,synth_cells,25241
 nukus_dpc_compact,timed_endpoints,22194
-nukus_dpc_compact,wire_length_um,242705
+nukus_dpc_compact,wire_length_um,242878
