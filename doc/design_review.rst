@@ -573,8 +573,9 @@ die area became 85% because of C1 and C2.
        layout. The block's own drop stays at most 1.51%, so that the top
        keeps 0.49 points. M8 and M9 carry power alone and can tighten
        without costing signal tracks.
-     - The sign-off's IR figure on the trial (run R26) and on the grid
-       trial (run R27); the integration notes' share of the drop
+     - The grid trials of run record R27, on the layout as ``make
+       signoff`` builds it; the sign-off's IR figure on the release layout
+       (run R30); the integration notes' share of the drop
    * - C4
      - The floorplan check requires 168.885 x 112.590 um and a placed
        utilization of 0.53 to 0.64, so it fails the derivative, which places

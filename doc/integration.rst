@@ -238,8 +238,8 @@ Compact derivative
 ------------------
 
 Version 2.0 (level ``nukus_dpc_compact``) is built from the same synthesis
-as 1.3 and signed off from the same commit. Figures are those of its record
-run, R28, whose layout is that of run R26.
+as 1.3 and signed off from the same commit. Figures are those of its release
+run, R30.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -273,10 +273,10 @@ Clocks
 ~~~~~~
 
 The top balances ``clk`` at its port registers to the derivative's own mean
-arrival: 190.0 ps at SS and 114.6 ps at FF from the clock pin (run R28). The
+arrival: 190.5 ps at SS and 116.7 ps at FF from the clock pin (run R30). The
 window around the 1.1 figures binds 1.3 alone, and the derivative's tree
-has no aim. Insertion delay is at most 226.4 ps at SS, at ``u_tx_ram0``'s
-macro clock, skew 34.1 ps, and the clock-path transition at most 57.1 ps at
+has no aim. Insertion delay is at most 212.1 ps at SS, at ``u_tx_ram1``'s
+macro clock, skew 23.6 ps, and the clock-path transition at most 56.8 ps at
 SS, at an SRAM clock buffer, against 60 ps. The timing models hold these
 latencies in their arcs.
 
@@ -286,16 +286,18 @@ Power
 The M9 straps are 1.6 um wide and 5.4 um apart on each net, as on 1.3: 26
 VSS straps at x = 4.039 + 5.4k um and 25 VDD straps at x = 6.639 + 5.4k um
 (left edges), from y = 2.15 to 110.44 um. The top must join every one of
-them at the north and south edges. At the sustained workload the derivative
-draws 32.8 mW at 1.25 GHz and the typical corner (run R28). Its static drop
-is 1.435% of the supply (10.0 mV, on VSS) against the limit of 2%, so the
-top's own drop to the feed points must stay within the other 0.57 points.
+them at the north and south edges. Inside, the derivative's M8 straps stand
+at 5.4 um, half 1.3's pitch (specification, section Floorplan of the compact
+derivative). At the sustained workload the derivative draws 32.9 mW at
+1.25 GHz and the typical corner (run R30). Its static drop is 1.448% of the
+supply (10.1 mV, on VDD) against the limit of 2%, so the top's own drop to
+the feed points must stay within the other 0.55 points.
 
 Views and load check
 ~~~~~~~~~~~~~~~~~~~~
 
 The views are those of 1.3 in kind (section Views), under
 ``build/handoff/nukus_dpc_compact/``. ``make LEVEL=nukus_dpc_compact
-load-check`` reads them with the same top at 800 ps, at SS and FF. On the
-layout of run R26 the model's port slacks agreed with the block's own sign-off within
-22.4 ps at SS (``seq_set[2]``) and 16.0 ps at FF, against 25 ps.
+load-check`` reads them with the same top at 800 ps, at SS and FF. In run
+R30 the model's port slacks agreed with the block's own sign-off within
+23.8 ps at SS and 14.9 ps at FF (``seq_active_set[1]``), against 25 ps.

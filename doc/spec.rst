@@ -729,13 +729,16 @@ layout from the same commit.
 The standard cells' current density outside the macros rises by a fifth,
 and each supply net has 25 or 26 M9 straps in place of 30 or 31. The
 block's own static drop must stay at most 1.3's 1.51%, so that the top keeps
-0.49 points of the 2%. On the trial of run R26, with 1.3's grid, the drop
-was 1.435% (VSS) and 1.238% (VDD), with the worst points at clock leaf
-buffers and registers of the band, near the north feed row, where the rails
-and the straps below M8 set it. An M8 at half the pitch, which costs no
-signal track, gave 1.448% on the worse rail (run R27), so the derivative
-keeps 1.3's grid: M5 straps at 10.8 um, M6 at 5.4 um, M7 and M8 at 10.8 um,
-and M9 supply straps at 5.4 um, 1.6 um wide on M8 and M9.
+0.49 points of the 2%. With 1.3's grid the derivative, built as ``make
+signoff`` builds it, dropped 1.517% on VDD (run R29), at a clock leaf buffer
+on the capture channel's east edge, where the rails run 5.7 um to the
+channel's one VDD M5 strap. Halving the M5 pitch cut the drop to 1.17%, but
+its via stacks block M4, and the band's overflow rose over its limit. M8
+carries power alone, so the derivative's M8 straps stand at 5.4 um in place
+of 10.8 um, which costs no signal track and doubles the joints between the M7
+mesh and the M9 straps: 1.448% with an overflow of 92 tracks (run record
+R27). The rest of the grid is 1.3's: M5 straps at 10.8 um, M6 at 5.4 um, M7
+at 10.8 um and the M9 supply straps at 5.4 um, 1.6 um wide on M8 and M9.
 
 Trial and freeze
 ~~~~~~~~~~~~~~~~
@@ -745,7 +748,8 @@ adjusted capacity at the first global route, against 128 after the fix of
 run R06 and 112 for 1.3, and 90 at the final placement against the limit of
 115 and 1.3's 93. The overflow lies at the band's register walls, not over a
 channel or an SRAM, and setup at the flow's last stage was +31.1 ps, so the
-width was frozen at this trial.
+width was frozen at this trial. The release layout, with the M8 straps of
+the grid check, has 92 tracks at the final placement (run R30).
 
 Clocking
 --------

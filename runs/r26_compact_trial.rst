@@ -13,6 +13,12 @@ sign-off in its own folder, and the derivative's own checks, on commit
 Release 1.3, rebuilt by the same scripts, gave the placed and final DEF and
 netlist of run R25 byte for byte.
 
+This trial was built from ``make place`` up, so its stages before the clock
+tree read the slow corner alone, whereas ``make signoff`` builds them with
+the fast corner loaded too (run record R27). Its figures judged the
+floorplan; the derivative's release layout is that of ``make signoff``
+(runs R29 and R30).
+
 The first placement stopped in detailed placement: on the narrower core a
 tap moved one stage-1 column of the odd lanes onto the next (``prod_q``
 bits 62 to 69 of lanes 3, 5 and 7). ``flow/slices.tcl`` now clears the odd

@@ -10,7 +10,9 @@ is R26's, byte for byte). It wrote the derivative's 17 figures to
     SIGNOFF PASS nukus_dpc_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     figures: ... die_area_um2=16157 core_area_um2=15067 cell_area_um2=4631.6 wire_length_um=2.4271e+05 power_mw=32.816 period_ns=0.8 setup_slack_ns=0.040464 hold_slack_ns=0.004444 ...
 
-The static IR drop is R26's, 1.238% on VDD and 1.435% on VSS. The mutants,
+The layout is R26's, built from ``make place`` up, which ``make signoff``
+does not reproduce (run record R27); run R30 wrote the record again on the
+release layout. The static IR drop is R26's, 1.238% on VDD and 1.435% on VSS. The mutants,
 drawn again, were all caught by the whole set of benches, and by the
 design's own bench alone 93.3% of all and 95.0% of the control mutants, the
 survivor being 99 as in 1.3.

@@ -108,13 +108,25 @@ R26    381aa84      2.0 first        +40.5    0       +4.4    130 / 90; 90     0
                     (FAIL: record),                           placement)
                     32.8 mW, IR
                     1.435%
-R27    381aa84      2.0 grid trial,  n/a      n/a     n/a     n/a              n/a    30,017  not kept
-                    M8 at 5.4 um,
-                    IR 1.448%
+R27    381aa84,     2.0 grid         n/a      n/a     n/a     92 to 138        n/a    n/a     not kept
+       6d671d4      trials (M8, M5                            (final
+                    pitch), IR                                placement)
+                    1.169% to
+                    1.938%
 R28    5539127      2.0 record run,  +40.5    0       +4.4    90 (final        0      30,118  4,632 um2
                     sign-off                                  placement)
                     (PASS), 32.8
                     mW
+R29    6d671d4      both levels,     +33.5    0       +4.7    130 / 78; 103    0      30,112  4,608 um2
+                    sign-off                                  (final
+                    (PASS), 2.0                               placement)
+                    IR 1.517%,
+                    32.9 mW
+R30    edbf640      release run of   +45.0    0       +9.0    157 / 105; 92    0      30,636  4,634 um2
+                    2.0 and 1.3,                              (final
+                    sign-off                                  placement)
+                    (PASS), 32.9
+                    mW, IR 1.448%
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -160,5 +172,11 @@ build, and R25, from a clean checkout of the commit that holds that record,
 is the release run of 1.3.
 R26 is the first trial of the compact derivative, version 2.0, whose GR
 column gives the first global route and the one before detailed routing,
-then the final placement's; R27 is its grid trial, whose sign-off ran only
-the drop; R28 wrote the derivative's sign-off record on R26's layout.
+then the final placement's; R26 was built from ``make place`` up, unlike
+every later build (run record R27). R27 holds the grid trials, whose
+sign-off ran only the drop; R28 wrote the derivative's sign-off record on
+R26's layout. R29 built both levels from a clean checkout and passed, but
+the derivative's drop was over 1.3's; R30, from a clean checkout of the
+commit with the derivative's closer M8 straps, wrote the record again and
+is the release run of 2.0, with 1.3's rows those of R29 and R25. Rows R29
+and R30 give the derivative; 1.3's figures in both are those of R25.
