@@ -90,7 +90,10 @@ endef
 STAMPS := $(SYNTH_BUILD)/stamps
 NETLIST := $(SYNTH_BUILD)/synth/$(DESIGN).v
 SYNTH_STAGES := $(SYNTH_BUILD)/synth/stages
-$(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl,TAPS=$(TAPS) $(SYNTH_LIBS)))
+SYNTH_KIT := $(SYNTH_LIBS) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+$(eval $(call stamp,synth_kit,$(SYNTH_KIT),))
+$(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl $(STAMPS)/synth_kit.sha,\
+  TAPS=$(TAPS) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) $(SYNTH) $(SYNTH_LIBS)))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_BUILD)/synth $(SYNTH_BUILD)/logs
@@ -101,18 +104,27 @@ STAMPS := $(BUILD)/stamps
 synth: $(NETLIST)
 
 # LAYOUT STAGES
-# Each stage reads the database of the one before and writes its own, and is redone when that or one
-# of its scripts changes (a third argument names further inputs). Stages from the clock tree on also
-# read the fast corner, for hold.
-COMMON := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/setup.tcl flow/geometry.tcl $(CONSTRAINTS)
+# Each stage reads the database of the one before and writes its own, and is redone when that, one of
+# its scripts (a third argument names further inputs), a kit file or a setting changes. Every stage
+# reads both corners, the slow one for setup and the fast one for hold, whatever target starts make:
+# the corners are set on each stage's command line and are not exported, so no target passes other
+# values on to its prerequisites.
+FAST_LIBS := $(strip $(call corner_libs,FF))
+unexport FAST_LIBS
+STAGE_KIT := $(SLOW_LIBS) $(FAST_LIBS) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+STAGE_SETTINGS := LEVEL=$(LEVEL) TAPS=$(TAPS) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) $(LAYOUT) \
+  SLOW_LIBS=$(SLOW_LIBS) FAST_LIBS=$(FAST_LIBS)
+$(eval $(call stamp,kit,$(STAGE_KIT),))
+COMMON := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/setup.tcl flow/geometry.tcl $(CONSTRAINTS) $(STAMPS)/kit.sha
 stage_db = $(BUILD)/$(1).odb
 
 define stage
-$(eval $(call stamp,$(1),$(2) flow/$(1).tcl $(3) $(COMMON),$(strip $(SLOW_LIBS) $(FAST_LIBS))))
+$(eval $(call stamp,$(1),$(2) flow/$(1).tcl $(3) $(COMMON),$(STAGE_SETTINGS)))
 $(call stage_db,$(1)): $(STAMPS)/$(1).sha
 	@mkdir -p $(BUILD)/logs
-	STAGE_IN=$(2) STAGE_OUT=$$@ STAGE_REPORTS=$(BUILD)/reports/$(1) $(LAYOUT) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
-	  || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" STAGE_IN=$(2) STAGE_OUT=$$@ STAGE_REPORTS=$(BUILD)/reports/$(1) \
+	  $(LAYOUT) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
 $(eval $(call stage,floorplan,$(NETLIST)))
@@ -126,13 +138,10 @@ $(eval $(call stage,global_place,$(call stage_db,slices)))
 $(eval $(call stage,scan_stitch,$(call stage_db,global_place)))
 $(eval $(call stage,repair,$(call stage_db,scan_stitch)))
 $(eval $(call stage,detail_place,$(call stage_db,repair)))
-
-FAST_LIBS := $(strip $(call corner_libs,FF))
 $(eval $(call stage,cts,$(call stage_db,detail_place)))
 $(eval $(call stage,route,$(call stage_db,cts),$(ROUTE_REPAIR_HOOK)))
 $(eval $(call stage,fill,$(call stage_db,route)))
 $(eval $(call stage,eco,$(call stage_db,fill)))
-$(foreach late,cts route fill eco,$(eval $(call stage_db,$(late)): export FAST_LIBS := $(FAST_LIBS)))
 
 PLACED := $(call stage_db,detail_place)
 PLACED_DEF := $(BUILD)/detail_place.def
@@ -195,10 +204,10 @@ check-floorplan-broken: $(BROKEN_DEF)
 # EQUIVALENCE
 # The placed netlist, stitched and repaired, against the RTL with scan_en held low.
 EQUIV_NETLIST := $(BUILD)/equiv/netlist.v
-$(eval $(call stamp,equiv_netlist,$(PLACED) flow/equiv_netlist.tcl,))
+$(eval $(call stamp,equiv_netlist,$(PLACED) flow/equiv_netlist.tcl $(COMMON),$(STAGE_SETTINGS)))
 $(EQUIV_NETLIST): $(STAMPS)/equiv_netlist.sha
 	@mkdir -p $(@D)
-	STAGE_IN=$(PLACED) STAGE_OUT=$@ STAGE_REPORTS=$(BUILD)/reports/equiv $(LAYOUT) -log $(BUILD)/logs/equiv_netlist.log flow/equiv_netlist.tcl > /dev/null 2>&1 \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" STAGE_IN=$(PLACED) STAGE_OUT=$@ STAGE_REPORTS=$(BUILD)/reports/equiv $(LAYOUT) -log $(BUILD)/logs/equiv_netlist.log flow/equiv_netlist.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(BUILD)/logs/equiv_netlist.log; exit 1; }
 
 equiv: $(EQUIV_NETLIST) $(NETLIST)
@@ -226,8 +235,11 @@ ROUTED_DEF := $(BUILD)/eco.def
 FINAL_NETLIST := $(BUILD)/eco.v
 GDS := $(BUILD)/$(DESIGN).gds
 $(ROUTED_DEF): $(ROUTED) ;
-$(GDS): $(ROUTED_DEF) flow/gds.py
-	GDS_DEF=$< GDS_OUT=$@ CELL_GDS="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_KIT := $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+$(eval $(call stamp,gds,$(ROUTED_DEF) flow/gds.py $(GDS_KIT),))
+$(GDS): $(STAMPS)/gds.sha
+	GDS_DEF=$(ROUTED_DEF) GDS_OUT=$@ CELL_GDS="$(CELL_GDS)" \
 	  klayout -zz -r flow/gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 gds: $(GDS)
@@ -253,7 +265,7 @@ PROBE_REPORTS ?= $(BUILD)/reports/period_probe
 period-probe:
 	@mkdir -p $(PROBE_REPORTS) $(BUILD)/logs
 	@for mode in func shift; do \
-	  STAGE_IN=$(PROBE_LAYOUT) STAGE_OUT=/dev/null STAGE_REPORTS=$(PROBE_REPORTS) FLOW_SDC=constraints/$$mode.sdc \
+	  FAST_LIBS= STAGE_IN=$(PROBE_LAYOUT) STAGE_OUT=/dev/null STAGE_REPORTS=$(PROBE_REPORTS) FLOW_SDC=constraints/$$mode.sdc \
 	  PROBE_PERIOD_PS=$(PROBE_PERIOD_PS) PROBE_SLACK_PS=$(PROBE_SLACK_PS) PROBE_SPEF=$(PROBE_SPEF) \
 	    $(LAYOUT) -log $(BUILD)/logs/period_probe_$$mode.log flow/period_probe.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/period_probe_$$mode.log; exit 1; }; \

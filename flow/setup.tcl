@@ -6,7 +6,7 @@ set reports $::env(STAGE_REPORTS)
 file mkdir $reports
 
 # LIBRARIES
-# Stages from the clock tree on time the fast corner too, for hold.
+# Layout stages time both corners. A probe that names no fast corner times the slow one alone.
 if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
   define_corners slow fast
   foreach lib $::env(SLOW_LIBS) {
