@@ -64,8 +64,11 @@ Misses and estimates
 * Paths into and out of the SRAMs, and their power, rest on typical-only
   views with a 10% derate, so they are estimates at SS and FF. DRC and LVS
   treat the SRAMs as black boxes.
-* No tap count reaches the planned 50,000 cells, so the size was corrected to
-  the measured one at TAPS = 4.
+* No tap count reaches the planned 50,000 cells (runs R01 and R02), so the
+  block is built with TAPS = 4, the largest accepted, and the planned size
+  was corrected to the measured one.
+* The design is one flat level, so its own timing, as the sign-off reads it,
+  is the flat timing.
 
 Rebuilding
 ----------
