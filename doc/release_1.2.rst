@@ -5,7 +5,9 @@ Version 1.2 of ``nukus_dpc`` is a power respin of version 1.1. Its function,
 ports, register map, reset behaviour, latency, throughput, outline, pins and
 clocks are those of 1.1, and its LEF is a drop-in for the 1.1 LEF. Each SRAM
 wrapper gates its macro's clock with the macro's chip enable of the same
-cycle, and a clock buffer beside each macro drives its clock pin. The block
+cycle, since the macros' Liberty charges the clock pin on every edge and the
+macros are idle in most cycles. A clock buffer beside each macro drives its
+clock pin. The block
 is laid out again from RTL through the whole flow, with the saturation
 change of 1.1 now part of the RTL. The RTL is frozen at commit 5f81927.
 
@@ -75,6 +77,41 @@ the 1.1 LEF. The mean ``clk`` arrival at the registers, to which the top
 balances its port registers, is 191.3 ps at SS and 115.3 ps at FF, 8.8 and 3.4 ps after the 1.1 figures,
 within the limit of 10 ps (``make mean-arrival``).
 
+Targets
+-------
+
+=====================================  ===============  ==================  ==================  =====
+Target                                 Limit            1.1 (R14)           1.2 (R18)           Met
+=====================================  ===============  ==================  ==================  =====
+Power at the sustained workload, TT    35.0 mW          43.6 mW             31.8 mW             yes
+Core clock at SS, 5% OCV, 27 ps        909 ps           setup +32.5 ps      setup +30.9 ps      yes
+Hold at FF, 8 ps uncertainty           0 ps             +11.0 ps            +6.2 ps             yes
+Ring clock                             4.0 ns           met in both modes   met in both modes   yes
+Insertion delay of ``clk``, SS         350 ps           200.6 ps            209.2 ps            yes
+Skew of ``clk`` over every register    80 ps            22.2 ps             16.7 ps             yes
+and SRAM clock pin, SS, both modes
+Clock-path transition, every corner    60 ps            48.1 ps (SS)        57.2 ps (SS)        yes
+Mean ``clk`` arrival at the            within 10 ps of  182.5 ps, 111.9 ps  191.3 ps, 115.3 ps  yes
+registers, SS and FF                   1.1's
+LEF outline and pins                   those of 1.1                         the same            yes
+SLVT share of cells                    28%              17.0%               19.7%               yes
+Throughput                             8 samples/cycle  8                   8                   yes
+Latency, sample in to DAC out          7 cycles         5                   5                   yes
+Static IR drop per rail, 3 mW/SRAM     2%               1.51%               1.18%               yes
+Die area, frozen outline               19,014.0 to      19,014.8 um2        19,014.8 um2        yes
+                                       19,015.5 um2
+Placed cells                           at most 64,000   31,191              29,853              yes
+Global route overflow of the final     at most 115      115 tracks          82 tracks           yes
+placement                              tracks
+=====================================  ===============  ==================  ==================  =====
+
+Global route overflow counts tracks over the adjusted capacity, which holds
+back 25% of each layer from M2 to M7. ``make congestion-final`` routes the
+final placement globally again, in a session that writes nothing, since the
+late repairs route incrementally and report no overflow. One attempt at
+spreading the stage register walls of the lane band made it far worse
+(1,080 tracks) and was dropped (run R16).
+
 Figures
 -------
 
@@ -111,8 +148,9 @@ Misses and estimates
   within 24.4 ps at SS against its tolerance of 25 ps.
 * The clock-path transition reaches 57.2 ps at SS at an SRAM clock buffer,
   against the limit of 60 ps.
-* The clock tree has 49 more buffers than the folded baseline of run R15 and
-  draws 0.25 mW more; the cause was not traced.
+* The clock tree has 49 more buffers than the folded baseline of run R15,
+  most of them leaves, and draws 0.25 mW more. The tree was built afresh on
+  the new placement, and the cause was not traced further.
 * At a release the design's own bench caught 96.7% of the mutants (95.0% in
   control logic). Mutant 20 is caught only by the SRAM edge check and mutant
   12 only by the SRAM watch, which count outside a release; the release set
