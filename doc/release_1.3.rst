@@ -7,10 +7,15 @@ a DAC at 10 GS/s. It is closed at 800 ps at SS, 0.63 V, 100 C with 5% OCV,
 map, latency, throughput, cycle relations, outline, pins and port budgets
 are those of 1.2, and its LEF is a drop-in for the 1.1 LEF. Of the reset
 behaviour only the core reset's minimum length changes, to 26 cycles at
-1.25 GHz. The RTL is frozen at commit caa6a29.
+1.25 GHz. The RTL is frozen at commit caa6a29, and the block is laid out
+again from RTL through the whole flow.
 
 Changes
 -------
+
+Timed at 800 ps before these changes, the 1.2 layout had 423 failing
+endpoints and a worst slack of -78.1 ps (run R19). The timing came from
+structure:
 
 * Filter lane: the clamp moves into the output stage, from ``sat_q`` and the
   sign of ``fin_q``, and the low sum bits are added in the carry-save stage,
@@ -19,14 +24,18 @@ Changes
 * LMS engine: stage B keeps only the feedback word and stage D only its
   flags, so the gain product and the tap products are two-cycle paths, each
   a multicycle exception in ``constraints/multicycle.sdc`` with its reason.
-  Assertions bound into the engine check that each path's sources hold for
-  both cycles and that its destination loads only on the second edge, and
-  an engine bench checks the count of 152 cycles at D = 33, ``OFFSET`` 0.
+  Neither multiply has a register of its own, so the engine keeps its count
+  (runs R19 and R23). Assertions bound into the engine check that each
+  path's sources hold for both cycles and that its destination loads only
+  on the second edge, and an engine bench checks the count of 152 cycles at
+  D = 33, ``OFFSET`` 0.
 * Constraints: the core period is set once, in ``constraints/period.sdc``,
   and the bound of one core period on the crossings and resets follows it.
-* Flow: synthesis maps to LVT alone, the clock tree aims the mean ``clk``
-  arrival at its window and moves whole tree levels to SLVT buffers when it
-  comes out late, and global placement is routability driven.
+* Flow: synthesis maps to LVT alone, so SLVT enters only where the layout's
+  repair finds a failing path (run R22). The clock tree aims the mean
+  ``clk`` arrival at the middle of its window and moves whole tree levels to
+  SLVT buffers when it comes out late, and global placement is routability
+  driven (runs R21 and R23).
 * Bench: only the workload runs at 800 ps, every other run keeps 909 ps
   (specification, section Verification), and the reset cases run at the new
   minimum at 800 ps in a bench of their own.
@@ -59,6 +68,35 @@ the load check at SS and FF with a top at 800 ps, the LEF drop-in against
 placement against 115 tracks, the reset bench, the two-cycle checks and the
 engine count (run record R24, which covers R25).
 
+Targets
+-------
+
+=====================================  ===============  ==================  ==================  =====
+Target                                 Limit            1.2 (R18)           1.3 (R25)           Met
+=====================================  ===============  ==================  ==================  =====
+Core clock at SS, 5% OCV, 27 ps        800 ps           909 ps, +30.9 ps    setup +28.3 ps      yes
+Power at the sustained workload, TT    36.2 mW          31.8 mW             32.7 mW             yes
+Energy per sample                      3.617 pJ         3.617 pJ            3.267 pJ            yes
+Hold at FF, 8 ps uncertainty           0 ps             +6.2 ps             +5.3 ps             yes
+Ring clock                             4.0 ns           met in both modes   met in both modes   yes
+Insertion delay of ``clk``, SS         350 ps           209.2 ps            196.4 ps            yes
+Skew of ``clk`` over every register    80 ps            16.7 ps             25.3 ps             yes
+and SRAM clock pin, SS, both modes
+Clock-path transition, every corner    60 ps            57.2 ps (SS)        56.8 ps (SS)        yes
+Mean ``clk`` arrival at the            within 10 ps of  191.3 ps, 115.3 ps  178.8 ps, 112.2 ps  yes
+registers, SS and FF                   1.1's
+LEF outline and pins                   those of 1.1     the same            the same            yes
+SLVT share of cells                    28%              19.7%               6.0%                yes
+Throughput                             8 samples/cycle  8                   8                   yes
+Latency, sample in to DAC out          7 cycles         5                   5                   yes
+LMS engine count, D = 33, OFFSET 0     152 cycles       152                 152                 yes
+Static IR drop per rail, 3 mW/SRAM     2%               1.18%               1.51%               yes
+Longest scan chain                     400 flops        356                 331                 yes
+Placed cells                           at most 64,000   29,853              29,811              yes
+Global route overflow of the final     at most 115      82 tracks           93 tracks           yes
+placement                              tracks
+=====================================  ===============  ==================  ==================  =====
+
 Figures
 -------
 
@@ -85,7 +123,21 @@ LMS engine count at D = 33, ``OFFSET`` 0   152 cycles          152 cycles
 =========================================  ==================  ==================
 
 The 909 ps figure is ``make period-probe PROBE_PERIOD_PS=909`` on the final
-layout with the sign-off's parasitics, at SS in both modes.
+layout with the sign-off's parasitics, at SS in both modes, read on the
+layout of run R24, the same as R25's. 1.3 therefore also serves the 1.1 GHz
+grade.
+
+Layout
+------
+
+.. image:: layout.png
+   :width: 900
+   :alt: Routed Nukus-DPC with its cells coloured by unit
+
+The routed block of run R25 has its cells coloured by unit, fill, decap and
+taps in light grey, the five SRAMs outlined, and no signal routing drawn. A
+register takes its unit from its name, and every other cell the unit of the
+nearest registers or macros in its fan-out (``make layout-picture``).
 
 Power
 -----
@@ -104,7 +156,8 @@ Total                             29,821  32.669
 ================================  ======  ==========
 
 The clock rose by 13.6%, and power by 2.6%. The speed grade removed 354
-flops, and the SRAMs' Liberty power grew with their clock edges, from 4.0
+flops (21 in each lane and 186 in the engine), which offsets most of the
+faster clock. The SRAMs' Liberty power grew with their clock edges, from 4.0
 to 4.3 mW. The SRAM figures rest on the macros' typical-only Liberty and are
 estimates.
 
@@ -121,20 +174,79 @@ own checks.
 Misses and estimates
 --------------------
 
-No target is missed. The README lists the open points, among them:
+No target is missed. These points stay open:
 
-* hold at FF of +5.3 ps and a clock-path transition of 56.8 ps against
-  60 ps;
-* a mean ``clk`` arrival of 178.8 ps at SS, 3.7 ps before the 1.1 figure,
-  where the tree aimed at the middle of the window;
-* a static IR drop of 1.51%, whose rise from 1.18% was not traced;
-* the two-cycle paths, which an at-speed scan capture would have to mask,
-  and whose checks the sign-off's mutant builds leave out;
-* 1,167 of 16,258 compare points of the ``rtl`` check on random cycles;
-* at the release, 96.7% of all mutants and 95.0% of the control ones caught
-  by the design's own bench, with mutant 12 set aside by the sign-off's rule
-  and redrawn, and survivors 19 (the coefficient RAM's gate on the inverted
-  clock, caught by the SRAM edge check outside a release) and 99.
+* Hold at FF is +5.3 ps on the final layout, against the flow's hold margin
+  of 4 ps on its own estimate.
+* The clock-path transition reaches 56.8 ps at SS at the buffer of an SRAM
+  clock pin, against the limit of 60 ps. The flow builds these to 50 ps on
+  estimated wires.
+* Skew over every register and SRAM clock pin is 25.3 ps, against 16.7 ps
+  in 1.2, because ``u_tx_ram0``'s clock arrives 25 ps before the latest
+  register. The limit is 80 ps.
+* The tree's estimate of the mean ``clk`` arrival read 7.0 ps under the
+  sign-off in run R21 and 1.6 ps under it in run R23, so the aim of 180 ps
+  by the estimate gave 178.8 ps at SS (-3.7 ps) and 112.2 ps at FF (+0.3 ps)
+  against 1.1, not the 187 ps of the middle of the window.
+* The static IR drop is 1.51% at 32.7 mW, against 1.18% at 31.8 mW in 1.2
+  and the plan's estimate of 1.34% at 36.2 mW. The cause was not traced.
+  The top keeps 0.49 points of the 2% (integration notes, section Power).
+* The worst path of the LMS engine is now the one-cycle read of an
+  accumulator through ``read_select_q`` into its sum (+34.4 ps in run R23).
+  The product stage of the filter gained no time from structure: the
+  options that would have shortened it cost register bits (run R20), and it
+  met 800 ps through synthesis and repair.
+* The two-cycle paths of the engine hold for functional clocks. An at-speed
+  scan capture at 800 ps would see them as one-cycle paths, so their
+  endpoints would need masking there.
+* The two-cycle checks bind into ``dpc_lms``. The sign-off's mutant builds
+  replace the design with a flat netlist that has no ``dpc_lms``, so the
+  mutants are judged without those checks. The engine bench, which runs
+  the count bound's case, drives the alignment unit and the engine alone.
+* The reset bench at 800 ps also passes with core resets of 25 and 12
+  cycles, since a simulation has no metastable edge. It runs with
+  adaptation off, does not check ``SATURATED``, and accepts either result
+  within a bounded window around a ``CORRECT_EN`` change.
+* The check for unknown control outputs (``tests/xcheck_tb.sv``) runs at
+  909 ps with a core reset of 24 cycles.
+* At a release the mutants count the design's own bench alone, which
+  caught 96.7% of all mutants and 95.0% of the control ones (run R25). Two
+  survive there: 99, as in 1.0, and 19, the coefficient RAM's gate on the
+  inverted clock (numbered 20 in 1.2), which only the SRAM edge check
+  (``tests/dpc_sram_edge_check.sv``) catches, since every word that RAM
+  reads is used a full cycle later. Mutant 12, the transmit RAM's chip
+  enable held high, which only the bench build with the SRAM watch catches,
+  was set aside by the sign-off's rule for idle RAM pins and redrawn.
+* The SRAM watch samples the macro pins on the core clock, so the enable
+  rule does not see the macro's own clock. A gate that shut during an
+  access would be caught by the data checks and the edge check, which runs
+  in the sign-off's two-state bench builds only.
+* In the ``rtl`` check, 1,167 of 16,258 compare points, bits of the
+  products, rest on 20,000 random cycles rather than a proof (run R25),
+  against 699 of 17,320 in 1.2. The sign-off's ``equiv`` and ``make equiv``
+  prove the netlists equal.
+* Four single-bit faults of the saturation logic pass every test, because
+  the RTL's timing hides them: the clip qualified by a constant 1, and the
+  clear request not dropped by a ring reset, not dropped while the core is
+  not ready, or dropped one cycle late. A ``CTRL`` write in the ring cycle
+  of a launch can only happen on the edge where the core leaves reset, and
+  no test reaches it.
+* Where the flag changes often, a status read may rightly show either value
+  for the 20 ring cycles of the copy's age, so most reads of the busy runs
+  accept both. The run that clips on the exact take edge relies on the
+  clocks of 0.909 and 4.0 ns lining up every 4,000 core cycles, which is one
+  reason why every run but the workload keeps 909 ps (specification,
+  section Verification).
+* Mutant 99 arms the core side of the coefficient handshake while its
+  request is high instead of low, which matters only after a core reset
+  shorter than the specified minimum, so no test within the specification
+  can see it.
+* Paths through the SRAMs rest on their typical-only timing views with a
+  10% derate, and the sign-off sees the SRAMs as black boxes in DRC and
+  LVS, since the kit ships no layout for them.
+* The SRAM enable rule accepts the reads whose word is not used (five of
+  sixteen transmit reads in an alignment pass), as the specification lists
+  them.
 
 Rebuilding
 ----------
