@@ -121,7 +121,7 @@ Misses and estimates
   them.
 * Four single-bit faults of the new logic pass every test, and one request
   order cannot be reached from the ports, because of the frozen RTL's timing
-  (README, open points).
+  (release note 1.3, section Misses and estimates).
 * Of the hold buffers, most pad 1.0 registers whose clock leaf was routed
   again to reach a new register.
 * A fresh global route of the final 1.1 placement overflows by 115 tracks

@@ -157,7 +157,8 @@ Misses and estimates
   mutant 12 aside by its rule and redrew it. Mutant 99 survives.
 * The SRAM figures, the paths through the SRAMs and their share of the power,
   rest on typical-only views, and DRC and LVS see the SRAMs as black boxes.
-* The open points of 1.1 on the saturation logic stand (README).
+* The open points of 1.1 on the saturation logic stand (release note 1.3,
+  section Misses and estimates).
 
 Rebuilding
 ----------
