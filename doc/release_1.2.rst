@@ -7,9 +7,10 @@ clocks are those of 1.1, and its LEF is a drop-in for the 1.1 LEF. Each SRAM
 wrapper gates its macro's clock with the macro's chip enable of the same
 cycle, since the macros' Liberty charges the clock pin on every edge and the
 macros are idle in most cycles. A clock buffer beside each macro drives its
-clock pin. The block
-is laid out again from RTL through the whole flow, with the saturation
-change of 1.1 now part of the RTL. The RTL is frozen at commit 5f81927.
+clock pin. The block is laid out again from RTL through the whole flow, with
+the saturation change of 1.1 now part of the RTL and the bench, so the ECO's
+patches, stage and configuration are no longer on the main line. The RTL is
+frozen at commit 5f81927.
 
 Status
 ------
