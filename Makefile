@@ -272,7 +272,7 @@ period-probe:
 	  head -3 $(PROBE_REPORTS)/period_probe_$$mode.rpt; \
 	done
 
-# The README's pictures: each level's final layout with its cells coloured by unit, drawn from the DEF
+# Layout pictures: each level's final layout with its cells coloured by unit, drawn from the DEF
 # and committed with this rule.
 LAYOUT_PICTURE_nukus_dpc := doc/layout.png
 LAYOUT_PICTURE_nukus_dpc_compact := doc/layout_compact.png
