@@ -127,6 +127,11 @@ R30    edbf640      release run of   +45.0    0       +9.0    157 / 105; 92    0
                     sign-off                                  placement)
                     (PASS), 32.9
                     mW, IR 1.448%
+R31    11d4f54,     analysis only:   +30.9,   0       +6.2,   n/a              n/a    29,853  4,671 um2
+       e47e627      static drop of   +28.3            +5.3                            29,811  4,583 um2
+                    1.2 and 1.3, IR
+                    1.176% and
+                    1.506%
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -180,3 +185,8 @@ the derivative's drop was over 1.3's; R30, from a clean checkout of the
 commit with the derivative's closer M8 straps, wrote the record again and
 is the release run of 2.0, with 1.3's rows those of R29 and R25. Rows R29
 and R30 give the derivative; 1.3's figures in both are those of R25.
+R31 ran nothing. It read the final layouts and sign-off outputs of clean
+builds of 11d4f54 and e47e627, the layouts of R18 and R25, to trace the rise
+of the static drop (run record R31). Its row gives those layouts' own
+figures, 1.2 above 1.3, and each release's drop on its worse rail (VSS in
+1.2, VDD in 1.3).
