@@ -92,8 +92,9 @@ gives 3.8 and 5.9 mV for the stub, about a tenth more than the solver.
 Elsewhere, the drop rose with the power. The total power rose by 2.6% and
 that of the standard cells by 4.4%, and the mean drop on VDD rose by 2.7%
 (2.95 to 3.03 mV, ``ir/VDD.log``). The next VDD peak is a clock leaf buffer
-midway between two VDD straps in the band: ``clkbuf_leaf_47_clk_trunk2563``
-at (106.54, 95.85) um, 4.9 um from the straps at x = 100.665 and 111.465 um.
+between two VDD straps in the band: ``clkbuf_leaf_47_clk_trunk2563`` at
+(106.54, 95.85) um, 5.9 and 4.9 um from the straps at x = 100.665 and
+111.465 um.
 It reads 8.71 mV (1.24%), where 1.2's corresponding peak read 7.87 mV at
 ``clkbuf_leaf_58_clk_trunk2645``, a buffer of the same 23.0 uW. Neither hot
 spot contains the filter's new ``low_q`` stage, and the hold buffers in a
