@@ -190,7 +190,10 @@ typical corner, of which the five SRAMs take 19.3 mW, 15 mW of it the fixed
 figure of 3 mW a macro (run R25, against 31.8 mW for 1.2 at 1.1 GHz). Its
 static drop is 1.51% of the supply (10.5 mV) against the limit of 2%, so the
 top's own drop to these feed points must stay within the other 0.49 points,
-where 1.2 left it 0.82.
+where 1.2 left it 0.82. The block's worst point is its clock root buffer
+near the ``clk`` pin, at the end of a rail fed from one side by the
+coefficient channel's first M5 strap (run record R31). Most of its drop lies
+in that rail, inside the block, and not in the straps that the top joins.
 
 Routing over the block
 ----------------------

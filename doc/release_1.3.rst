@@ -189,8 +189,11 @@ No target is missed. These points stay open:
   by the estimate gave 178.8 ps at SS (-3.7 ps) and 112.2 ps at FF (+0.3 ps)
   against 1.1, not the 187 ps of the middle of the window.
 * The static IR drop is 1.51% at 32.7 mW, against 1.18% at 31.8 mW in 1.2
-  and the plan's estimate of 1.34% at 36.2 mW. The cause was not traced.
-  The top keeps 0.49 points of the 2% (integration notes, section Power).
+  and the plan's estimate of 1.34% at 36.2 mW. The cause was not traced at
+  this release. The top keeps 0.49 points of the 2% (integration notes,
+  section Power). Run record R31 later traced it to the clock root buffer,
+  SLVT in 1.3, on a rail stub fed from one side, and compared the rails:
+  1.126% on VDD in 1.2, 1.176% on VSS.
 * The worst path of the LMS engine is now the one-cycle read of an
   accumulator through ``read_select_q`` into its sum (+34.4 ps in run R23).
   The product stage of the filter gained no time from structure: the
