@@ -293,7 +293,7 @@ HANDOFF_DB := $(ROUTED)
 HANDOFF_DEF := $(ROUTED_DEF)
 HANDOFF_GDS := $(GDS)
 HANDOFF_STAMP := handoff
-$(eval $(call stamp,$(HANDOFF_STAMP),$(HANDOFF_DB) $(HANDOFF_GDS) flow/views.tcl $(CONSTRAINTS),$(SLOW_LIBS) $(FAST_LIBS)))
+$(eval $(call stamp,$(HANDOFF_STAMP),$(HANDOFF_DB) $(HANDOFF_GDS) flow/views.tcl $(CONSTRAINTS) $(STAMPS)/kit.sha,$(SLOW_LIBS) $(FAST_LIBS)))
 
 .PHONY: handoff-views
 
@@ -383,9 +383,11 @@ CORE_PERIOD_NS := 0.8
 BENCH_PERIOD_NS := 0.909
 run_period = $$(case $(1) in workload) echo $(CORE_PERIOD_NS);; *) echo $(BENCH_PERIOD_NS);; esac)
 
+# Its 13 model builds are compiled in one wave when the sign-off command has 15 jobs.
+BENCH_JOBS ?= 15
 bench:
 	@mkdir -p $(VERIFY)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/bench > $(VERIFY)/bench.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS) --out build/signoff/bench > $(VERIFY)/bench.log 2>&1 \
 	  || { grep -E '^(FAIL|ERROR)|^ +(fail|error)' $(VERIFY)/bench.log; exit 1; }
 	@grep -E '^(PASS|N/A|SIGNOFF)|survivor' $(VERIFY)/bench.log
 
@@ -558,17 +560,28 @@ engine-count-bad: $(VERIFY)/engine.f
 	@grep -m1 -o 'ENGINE COUNT MISMATCH at D=33 OFFSET=0: .*' $(VERIFY)/bad/engine.log
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the summary counts them.
-CI_STEPS := kit-check-bad bench bench-four-state sram-enable-bad filter-compare filter-compare-bad filter-clip-bad take-bad bench-random \
+# Every step runs, and the summary counts them. The bench under the sign-off command takes most of the
+# time, so it runs beside the other steps, which follow one another. Each step writes its own log,
+# printed in order at the end with the step's time.
+CI_STEPS := kit-check-bad bench-four-state sram-enable-bad filter-compare filter-compare-bad filter-clip-bad take-bad bench-random \
   reset-check reset-check-bad reset-check-short multicycle-check multicycle-bad engine-count engine-count-bad \
   xcheck xcheck-bad flow-ci
+CI_LOGS := build/logs/ci
 
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "FAILED: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@run_step() { start=$$(date +%s); $(MAKE) --no-print-directory "$$@" > $(CI_LOGS)/$$1.log 2>&1; status=$$?; \
+	    echo "$$status $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$1.status; }; \
+	  start=$$(date +%s); \
+	  run_step bench & bench_pid=$$!; \
+	  for step in $(CI_STEPS); do run_step $$step; done; \
+	  wait $$bench_pid; \
+	  passed=0; failed=0; for step in bench $(CI_STEPS); do \
+	    status=1; seconds=n/a; test -f $(CI_LOGS)/$$step.status && read status seconds < $(CI_LOGS)/$$step.status; \
+	    echo "== $$step ($$seconds s)"; cat $(CI_LOGS)/$$step.log; \
+	    if [ "$$status" = 0 ]; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "FAILED: $$step"; fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; test $$failed -eq 0
 
 # The broken copy drops the rounding constant of every lane, and the comparison must fail on it.
 filter-compare-bad: $(VERIFY)/filter.f
