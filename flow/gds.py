@@ -26,4 +26,7 @@ for gds in os.environ["CELL_GDS"].split():
 # kit as a top cell of its own.
 save = pya.SaveLayoutOptions()
 save.select_cell(block.cell_index())
+
+# The library and structure headers are written without dates, so a rebuild gives the same file.
+save.gds2_write_timestamps = False
 layout.write(os.environ["GDS_OUT"], save)
