@@ -123,7 +123,8 @@ define stage
 $(eval $(call stamp,$(1),$(2) flow/$(1).tcl $(3) $(COMMON),$(STAGE_SETTINGS)))
 $(call stage_db,$(1)): $(STAMPS)/$(1).sha
 	@mkdir -p $(BUILD)/logs
-	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" STAGE_IN=$(2) STAGE_OUT=$$@ STAGE_REPORTS=$(BUILD)/reports/$(1) \
+	@echo "$(LAYOUT) flow/$(1).tcl: $(2) to $$@, slow and fast corners, log $(BUILD)/logs/$(1).log"
+	@SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" STAGE_IN=$(2) STAGE_OUT=$$@ STAGE_REPORTS=$(BUILD)/reports/$(1) \
 	  $(LAYOUT) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
@@ -207,7 +208,8 @@ EQUIV_NETLIST := $(BUILD)/equiv/netlist.v
 $(eval $(call stamp,equiv_netlist,$(PLACED) flow/equiv_netlist.tcl $(COMMON),$(STAGE_SETTINGS)))
 $(EQUIV_NETLIST): $(STAMPS)/equiv_netlist.sha
 	@mkdir -p $(@D)
-	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" STAGE_IN=$(PLACED) STAGE_OUT=$@ STAGE_REPORTS=$(BUILD)/reports/equiv $(LAYOUT) -log $(BUILD)/logs/equiv_netlist.log flow/equiv_netlist.tcl > /dev/null 2>&1 \
+	@echo "$(LAYOUT) flow/equiv_netlist.tcl: $(PLACED) to $@, slow and fast corners"
+	@SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" STAGE_IN=$(PLACED) STAGE_OUT=$@ STAGE_REPORTS=$(BUILD)/reports/equiv $(LAYOUT) -log $(BUILD)/logs/equiv_netlist.log flow/equiv_netlist.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(BUILD)/logs/equiv_netlist.log; exit 1; }
 
 equiv: $(EQUIV_NETLIST) $(NETLIST)
