@@ -572,8 +572,8 @@ CI_LOGS := build/logs/ci
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@run_step() { start=$$(date +%s); $(MAKE) --no-print-directory "$$@" > $(CI_LOGS)/$$1.log 2>&1; status=$$?; \
-	    echo "$$status $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$1.status; }; \
+	@run_step() { local step_start=$$(date +%s); $(MAKE) --no-print-directory "$$@" > $(CI_LOGS)/$$1.log 2>&1; local status=$$?; \
+	    echo "$$status $$(( $$(date +%s) - step_start ))" > $(CI_LOGS)/$$1.status; }; \
 	  start=$$(date +%s); \
 	  run_step bench & bench_pid=$$!; \
 	  for step in $(CI_STEPS); do run_step $$step; done; \
