@@ -212,7 +212,8 @@ Still open
   sign-off's. Both release layouts, 1.3's of run R25 and 2.0's of run R30,
   are those of ``make signoff``. The trial of run R26 was built from ``make
   place`` and its figures differ (run record R27). The Makefile was left as
-  it is, since a change would rebuild 1.3's signed-off layout.
+  it is, since a change would rebuild 1.3's signed-off layout. Version 2.1
+  removes this dependence and keeps both layouts (release note 2.1).
 * The region budget is a plan, not a fence: the placer filled the band's
   east part to 0.707 before the tree, over the budget's 0.62, and left the
   rows above the coefficient RAM at 0.342 (run R30). The final placement's

@@ -132,6 +132,17 @@ R31    11d4f54,     analysis only:   +30.9,   0       +6.2,   n/a              n
                     1.2 and 1.3, IR
                     1.176% and
                     1.506%
+R32    3b38e99      2.1 release      +28.3,   0       +5.3,   93 and 92        0      29,811  4,583 um2
+                    run, two build   +45.0            +9.0    (final                  30,636  4,634 um2
+                    orders, both                              placement)
+                    levels,
+                    sign-off
+                    (PASS), layouts
+                    of R25 and R30
+R33    672621b      CI on a clean    n/a      n/a     n/a     n/a              n/a    n/a     n/a
+                    clone, 19
+                    steps passed,
+                    12 min 34 s
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -190,3 +201,11 @@ builds of 11d4f54 and e47e627, the layouts of R18 and R25, to trace the rise
 of the static drop (run record R31). Its row gives those layouts' own
 figures, 1.2 above 1.3, and each release's drop on its worse rail (VSS in
 1.2, VDD in 1.3).
+R32 built commit 3b38e99 twice side by side, once from ``make place`` of
+both levels up and once from an empty folder, and both gave the placed and
+final layouts, netlists and GDS of R25 and R30 (run record R32). Its row
+gives 1.3 above the derivative. R33 is CI alone on a clean clone, with the
+bench under the sign-off command on 15 jobs beside the other steps, timed
+from the start to the end of ``.ci/run`` (the total on CI's own summary
+line, 733 s, counted from its last step's start, which commit c92af4b
+mends; run record R33).
