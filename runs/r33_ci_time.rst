@@ -41,3 +41,7 @@ placed DEFs of both levels equal those of runs R25 and R30. The summary
 line of that CI printed 733 s, because each step's own start had
 overwritten CI's start in the shell. Commit c92af4b mends the line and
 changes nothing else.
+
+CI on a clean clone of commit f189db1, which holds the mended line and the
+release's documents, passed all 19 steps in 11 minutes 59 seconds from
+start to end, and its summary line gave 717 s for ``make ci``.
