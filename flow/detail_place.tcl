@@ -5,6 +5,9 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# GRID AT THE ROW ENDS
+source flow/row_end_straps.tcl
+
 # SUPPLIES
 # Buffers from repair join the supply nets here, and every cell must reach both of them.
 global_connect
