@@ -124,6 +124,21 @@ proc beside_macro {pin} {
   list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
 
+# The worst slew, rising or falling, at every pin of an SRAM's clock path from the tap's output to the
+# macro pin, and the pin where it occurs.
+proc sram_path_slew {tap gate buffer macro_pin} {
+  set pins [list [$tap getName]/Y [$gate getName]/CLK [$gate getName]/GCLK \
+    [$buffer getName]/A [$buffer getName]/Y $macro_pin]
+  set worst {0.0 {}}
+  foreach pin [get_pins $pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
+  }
+  return $worst
+}
+
 proc nearest_pin {net x y} {
   set nearest {}
   foreach iterm [$net getITerms] {
@@ -141,7 +156,12 @@ proc nearest_pin {net x y} {
 # Each gate is fed by a small tap buffer of its own, placed at the branch's pin nearest the gate, so
 # the branch takes one light pin load where its wires already run and the long wire to the gate
 # hangs on the tap. A choice that makes the latest register later by more than the setting allows
-# is refused. Hung straight on a branch, three gates 24 to 51 um away slowed that branch's registers
+# is refused, and so is one with a slew over its own setting at any pin from the tap's output to the
+# macro pin, or over the tree's at the tap's input on the branch. The weakest buffer beside the macro
+# drives the macro's 25 fF clock pin, and with only the macro and gate pins screened, its own output
+# reached 56.8 ps at SS after routing. With the branch pin screened as tightly as the path, every
+# derivative's gate lost its feed from the trunk, and its transmit RAM's clock came 50 ps after the
+# latest register (run record R34). Hung straight on a branch, three gates 24 to 51 um away slowed that branch's registers
 # by about 12 ps and left one gate's clock pin at 66 ps; four BUFx12f taps on one branch slowed its
 # registers by 10 ps.
 set report [open $reports/sram_clocks.rpt w]
@@ -173,10 +193,11 @@ foreach {pin gate_clock} $sram_gates {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
         set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-        set slew [expr {max([get_property [get_pins $name/clk] slew_max_rise], \
-          [get_property [get_pins [get_full_name $gate]/CLK] slew_max_rise])}]
+        set slew [sram_path_slew $tap $gate $buffer $name/clk]
         set miss [expr {abs($arrival - $target)}]
-        if {$slew > $clock_max_slew || ($best ne "" && $miss >= [lindex $best 0])} continue
+        set branch_slew [get_property [get_pins [$tap getName]/A] slew_max]
+        if {[lindex $slew 0] > $sram_clock_max_slew || $branch_slew > $clock_max_slew \
+          || ($best ne "" && $miss >= [lindex $best 0])} continue
         set slowed [expr {[latest_register] - $latest}]
         if {$slowed <= $sram_register_delay} {
           set best [list $miss $net $tap_x $tap_y $tap_cell $cell $arrival $distance $slew $slowed]
@@ -186,7 +207,7 @@ foreach {pin gate_clock} $sram_gates {
     $tap_input disconnect
   }
   if {$best eq ""} {
-    error "no branch and buffers clock $name within $clock_max_slew ps"
+    error "no branch and buffers clock $name within $sram_clock_max_slew ps"
   }
   lassign $best miss net tap_x tap_y tap_cell cell arrival distance slew slowed
   set latest [expr {$latest + $slowed}]
@@ -196,8 +217,8 @@ foreach {pin gate_clock} $sram_gates {
   $buffer swapMaster [[ord::get_db] findMaster $cell]
   lassign [$pin getAvgXY] found pin_x pin_y
   set span [expr {abs($pin_x / double($dbu) - $gate_x) + abs($pin_y / double($dbu) - $gate_y)}]
-  puts $report [format "%s clk %.1f ps, slew %.1f ps, %s tap on %s %.1f um from the gate, gate %s %.1f um from the pin, %s beside the macro, latest register %+.1f ps" \
-    $name $arrival $slew $tap_cell [$net getName] $distance [$gate getName] $span $cell $slowed]
+  puts $report [format "%s clk %.1f ps, slew %.1f ps at %s, %s tap on %s %.1f um from the gate, gate %s %.1f um from the pin, %s beside the macro, latest register %+.1f ps" \
+    $name $arrival {*}$slew $tap_cell [$net getName] $distance [$gate getName] $span $cell $slowed]
 }
 close $report
 estimate_parasitics -placement

@@ -91,6 +91,9 @@ set sram_tap_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}   ;# inputs of 0.5 an
 set sram_register_delay 1.0          ;# ps the SRAM clocks may add to the latest register
 set clock_max_skew 40
 set clock_max_slew 50                ;# at SS, under the constraints' 60 ps
+# Every pin of an SRAM's clock path, from its tap to the macro pin, at SS on placement estimates.
+# Routing added up to 5.7 ps to these estimates, at the derivative's transmit RAM gate (run record R34).
+set sram_clock_max_slew 46
 
 # The hold margin comes on top of the constraints' 8 ps of hold uncertainty. At 10 ps, 982 endpoints
 # of the folded layout took hold buffers although they had 5 to 10 ps of slack without them.
