@@ -337,7 +337,7 @@ SIGNOFF_FLAGS ?=
 # Checks of one level's layout, and those of the RTL and bench, which serve both levels and run once.
 LAYOUT_CHECK_TARGETS := check-floorplan check-floorplan-broken check-floorplan-broken-sat check-floorplan-outline-bad \
   check-clock-tree check-clock-tree-bad check-vt check-vt-bad scan-shift scan-shift-bad equiv-bad load-check load-check-bad \
-  congestion-final congestion-final-bad power-split
+  congestion-final congestion-final-bad power-split drop-sites drop-sites-bad
 # Release 1.3 replaces 1.1 unchanged and keeps its mean clock arrival; the derivative keeps 1.3's pins
 # and is sized by the region budget.
 LEVEL_CHECK_TARGETS_nukus_dpc := lef-drop-in lef-drop-in-bad mean-arrival mean-arrival-bad

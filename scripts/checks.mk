@@ -1,4 +1,5 @@
-.PHONY: check-clock-tree check-clock-tree-bad check-vt check-vt-bad scan-shift scan-shift-bad xcheck xcheck-bad congestion-final congestion-final-bad
+.PHONY: check-clock-tree check-clock-tree-bad check-vt check-vt-bad scan-shift scan-shift-bad xcheck xcheck-bad congestion-final congestion-final-bad \
+  drop-sites drop-sites-bad
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 CLOCK_INSERTION_LIMIT_PS := 350
@@ -151,3 +152,28 @@ congestion-final-bad: $(call stage_db,cts) flow/congestion_final.tcl
 	@if $(call congestion_judge,$(OWN_CHECKS)/congestion_final.txt,0) > $(BAD_CHECKS)/congestion_limit.log; then \
 	  echo "the overflow judge passed the final layout against a limit of no track"; exit 1; fi
 	@grep '^FAIL overflow: .* limit 0$$' $(BAD_CHECKS)/congestion_limit.log
+
+# WHERE THE WORST DROP SITS
+# The worst instances of each supply in the sign-off's drop outputs, and whether each stands on a
+# stretch of rail fed by an M5 strap on one side only. It reads the sign-off run of the same layout,
+# so make signoff runs it after that run. The broken input is a hand-written layout whose worst
+# instances stand past the last strap of their net.
+# The kit's core supply, from which sign-off's drop percentages count.
+SUPPLY_V := 0.7
+DROP_SITES_COUNT := 20
+DROP_SIGNOFF ?= $(SIGNOFF_OUT)
+drop_sites = python3 scripts/drop_sites.py --def $(1) --ir $(2) --supply $(SUPPLY_V) --count $(3) --out $(4)
+
+drop-sites: $(CHECK_LAYOUT)
+	@mkdir -p $(OWN_CHECKS)
+	@$(call drop_sites,$<,$(DROP_SIGNOFF)/ir,$(DROP_SITES_COUNT),$(OWN_CHECKS)/drop_sites.txt) > /dev/null; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(OWN_CHECKS)/drop_sites.txt; exit $$status
+
+drop-sites-bad: scripts/drop_sites.py tests/cases/drop_sites/layout.def
+	@mkdir -p $(BAD_CHECKS)
+	@if $(call drop_sites,tests/cases/drop_sites/layout.def,tests/cases/drop_sites,2,$(BAD_CHECKS)/drop_sites.txt) > /dev/null; then \
+	  echo "the drop-site check passed instances past the last strap"; exit 1; fi
+	@grep -q '^FAIL drop_sites VDD: 1 of the 2 worst' $(BAD_CHECKS)/drop_sites.txt \
+	  && grep -q '^FAIL drop_sites VSS: 2 of the 2 worst' $(BAD_CHECKS)/drop_sites.txt \
+	  || { echo "the drop-site check failed for another cause"; cat $(BAD_CHECKS)/drop_sites.txt; exit 1; }
+	@grep '^FAIL' $(BAD_CHECKS)/drop_sites.txt
