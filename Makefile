@@ -567,7 +567,7 @@ engine-count-bad: $(VERIFY)/engine.f
 # printed in order at the end with the step's time.
 CI_STEPS := kit-check-bad bench-four-state sram-enable-bad filter-compare filter-compare-bad filter-clip-bad take-bad bench-random \
   reset-check reset-check-bad reset-check-short multicycle-check multicycle-bad engine-count engine-count-bad \
-  xcheck xcheck-bad flow-ci
+  xcheck xcheck-bad drop-sites-bad flow-ci
 CI_LOGS := build/logs/ci
 
 ci:
