@@ -143,6 +143,19 @@ R33    672621b      CI on a clean    n/a      n/a     n/a     n/a              n
                     clone, 19
                     steps passed,
                     12 min 34 s
+R34    961f013 +    trials of the    +44.2,   0       +4.9,   106 / 102 and    n/a    29,777  4,581 um2
+       changes      row-end straps   +35.6            +4.5    169 / 115                       29,906  4,564 um2
+                    and SRAM clock                            (final
+                    screen, trial                             placement)
+                    4: IR 1.229%
+                    and 1.125%
+R35    72bcf90      2.2 release      +44.2,   0       +4.9,   106 / 102 and    0      29,777  4,581 um2
+                    run, both        +35.6            +4.5    169 / 115                       29,906  4,564 um2
+                    levels,                                   (final
+                    sign-off                                  placement)
+                    (PASS), IR
+                    1.229% and
+                    1.125%
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -209,3 +222,10 @@ bench under the sign-off command on 15 jobs beside the other steps, timed
 from the start to the end of ``.ci/run`` (the total on CI's own summary
 line, 733 s, counted from its last step's start, which commit c92af4b
 mends; run record R33).
+
+R34 holds four trials of version 2.2 on the development build of 961f013,
+each level built to its final layout; its row gives trial 4, 1.3 above the
+derivative, whose layouts R35 rebuilt byte for byte from commit 72bcf90
+(run records R34 and R35). The GR column gives the first global route and
+the final placement's own measure (``make congestion-final``). R35's drop
+is each level's worse rail (VDD in 1.3, VSS in the derivative).
