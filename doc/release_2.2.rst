@@ -115,7 +115,9 @@ The machine has 15 cores. Run R35's ``make -k signoff`` took 78 minutes
 41 seconds, with each layout stage on 8 threads and each sign-off on 8 jobs,
 and the release bars 20 minutes for each level, the two side by side on 7
 jobs each. Each trial of run record R34 took under a minute from the
-netlist to the final layout of a level, and 6 minutes for its drop.
+netlist to the final layout of a level, and about 6 minutes for its drop.
+CI on a clean clone of commit 598b657 passed its 20 steps, the drop-site
+check's broken case among them, in 14 minutes 19 seconds (run R36).
 
 Still open
 ----------

@@ -156,6 +156,10 @@ R35    72bcf90      2.2 release      +44.2,   0       +4.9,   106 / 102 and    0
                     (PASS), IR
                     1.229% and
                     1.125%
+R36    598b657      CI on a clean    n/a      n/a     n/a     n/a              n/a    n/a     n/a
+                    clone, 20
+                    steps passed,
+                    14 min 19 s
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -229,3 +233,7 @@ derivative, whose layouts R35 rebuilt byte for byte from commit 72bcf90
 (run records R34 and R35). The GR column gives the first global route and
 the final placement's own measure (``make congestion-final``). R35's drop
 is each level's worse rail (VDD in 1.3, VSS in the derivative).
+R36 is CI alone on a clean clone of 598b657 (``.ci/run`` with an empty
+environment and no HOME), with the drop-site check's broken case as its
+twentieth step: ``make ci`` took 857 s and ``.ci/run`` 14 minutes 19
+seconds, the bench under the sign-off command 856 s of them.
