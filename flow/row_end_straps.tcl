@@ -10,7 +10,7 @@
 #
 # The straps are drawn after placement. Drawn with the grid, their via stacks changed the channels'
 # routing capacity as the routability-driven placer sees it, the placer moved the lane band's cells,
-# and the derivative's final global-route overflow rose from 92 to 137 tracks, the rise all in the
+# and the derivative's final global-route overflow rose from 92 to 137 tracks, 41 of the 45 in the
 # band, away from the new straps (run record R34).
 set halo [expr {round($macro_halo * $dbu)}]
 set site_dbu [expr {round($site_width * $dbu)}]

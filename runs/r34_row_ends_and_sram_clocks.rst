@@ -59,10 +59,12 @@ one-sided stubs were 3.8 to 9.2 um long in 1.3 and 1.7 to 7.5 um in the
 derivative (``build/flow/reports/detail_place/row_end_straps.rpt``).
 
 Trials 1 and 2 drew the pairs in the grid stage, before placement. The
-placer, which is routability driven, then saw the pairs' via stacks as lost
-capacity in the channels and placed the band differently, and the
-derivative's overflow rose over its limit, all of the rise in the lane band
-(x = 50 to 110 um, y = 90 to 110 um), away from the new straps. Trials 3
+placer is routability driven, and the pairs' via stacks take routing
+capacity in the channels; with them in place, the placer placed the band
+differently, and the derivative's overflow rose over its limit. In trial 1,
+41 of the 45 tracks of the rise lay in the lane band (x = 50 to 110 um,
+y = 90 to 110 um), away from the new straps, and 4 in the coefficient
+channel. Trials 3
 and 4 draw the same pairs in the detail placement stage, after legalization:
 both levels' placements are then those of 2.1, component for component, and
 the overflow moved by the clock tree's changes alone.
@@ -108,7 +110,7 @@ Trial, level                 VDD drop  VSS drop   One side   Overflow /    Slew 
    were not read.
 4. Trial 3 with the tap's input screened at the tree's 50 ps (the tree's own
    limit on that branch). The derivative's transmit RAMs are fed from the
-   trunk again, every goal of the issue holds at both levels, and this is
+   trunk again, every goal of version 2.2 holds at both levels, and this is
    version 2.2.
 
 The sign-off's own items, before (run R32) and after (trial 4)::
