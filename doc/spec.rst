@@ -740,6 +740,15 @@ mesh and the M9 straps: 1.448% with an overflow of 92 tracks (run record
 R27). The rest of the grid is 1.3's: M5 straps at 10.8 um, M6 at 5.4 um, M7
 at 10.8 um and the M9 supply straps at 5.4 um, 1.6 um wide on M8 and M9.
 
+Since version 2.2, at both levels, every row that ends beside an SRAM halo
+with no M5 strap of each supply within 1.5 um of its end gets a strap pair
+of its own, 0.3 um in from the end, over the rows that end there. The M5
+straps over each SRAM stop at its halo, so such a row was fed from one side,
+and the worst drop of both levels stood on these stubs (run record R31).
+Each rail must stay at most 1.30%, with none of its 20 worst instances on
+rail fed from one side. The pairs are drawn after placement, so that the
+placement does not move for them (run record R34).
+
 Trial and freeze
 ~~~~~~~~~~~~~~~~
 
@@ -768,11 +777,15 @@ leaves, through a small tap buffer placed at the branch's pin nearest the
 gate. A clock buffer beside the macro drives the 25 fF macro clock pin, since
 the ICG alone cannot hold that pin within the 60 ps limit (design review,
 finding P3). The flow tries every branch with two tap sizes and five buffer
-sizes. It refuses a choice that leaves the gate's or the macro's clock pin
-above the tree's 50 ps, or that makes the latest register more than 1 ps
-later, and keeps the one whose macro pin arrives nearest the middle of the
-registers' arrivals, so the SRAM read paths into the alignment rotate keep
-their slack.
+sizes. It refuses a choice that leaves any pin from the tap's output to the
+macro's clock pin above 46 ps on placement estimates (since version 2.2; the
+macro and gate pins alone, at 50 ps, let the buffer's own output reach
+56.8 ps after routing), the tap's input on the branch above the tree's
+50 ps, or that makes the latest register more than 1 ps later, and keeps
+the one whose macro pin arrives nearest the middle of the registers'
+arrivals, so the SRAM read paths into the alignment rotate keep their slack.
+Since version 2.2 every pin of both clock trees stays at or under 54 ps at SS
+(run record R34).
 
 The top balances its port registers to the mean ``clk`` arrival at our
 registers, 182.5 ps at SS and 111.9 ps at FF in version 1.1 (integration
