@@ -3,6 +3,7 @@ module dpc_capture (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_en,
+  input  logic         correct_en,
 
   // Sample ports
   input  logic [127:0] tx_data,
@@ -85,12 +86,33 @@ module dpc_capture (
   assign tx_wdata = tx_wdata_q;
 
   // TRANSMIT GAP
+  // A captured cycle counts as a gap when CORRECT_EN is 0 in the core in that cycle, or when the filter
+  // passed its sample uncorrected. The filter takes CORRECT_EN two cycles after the core, so a segment
+  // that starts just after correction is switched on has an uncorrected first sample.
+  logic correct_q;
+  logic correct_d1_q;
+  logic correct_d2_q;
+  logic sample_ok;
   logic gap_q;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      correct_q <= 1'b0;
+      correct_d1_q <= 1'b0;
+      correct_d2_q <= 1'b0;
+    end else begin
+      correct_q <= correct_en;
+      correct_d1_q <= correct_q;
+      correct_d2_q <= correct_d1_q;
+    end
+  end
+
+  assign sample_ok = tx_valid_q && correct_q && correct_d2_q;
+
+  always_ff @(posedge clk) begin
     if (cap_first_q) begin
-      gap_q <= !tx_valid_q;
-    end else if (cap_en_q && !tx_valid_q) begin
+      gap_q <= !sample_ok;
+    end else if (cap_en_q && !sample_ok) begin
       gap_q <= 1'b1;
     end
   end

@@ -220,10 +220,10 @@ module dpc_ring #(
   assign header_hop = mid_data_q[3:0];
   assign header_addr = in_data_q;
 
-  // A header without an address byte behind it is a frame of one byte, forwarded as received.
-  assign header_pass = header_done || !in_valid_q;
+  // A header with no address byte behind it is a cut frame: its header changes, and nothing executes.
+  assign header_pass = header_done;
   assign header_forward = !header_pass && header_hop != 4'd0;
-  assign header_execute = !header_pass && header_hop == 4'd0;
+  assign header_execute = !header_pass && header_hop == 4'd0 && in_valid_q;
 
   assign addr_window = header_addr == ADDR_COEF_INDEX || (header_addr[7:5] == 3'b010 && header_addr[1:0] == 2'b00);
 
@@ -236,7 +236,7 @@ module dpc_ring #(
     end else if (header_forward) begin
       header_out = {mid_data_q[7:4], header_hop - 4'd1};
     end else begin
-      header_out = {header_write, 1'b1, header_refuse, mid_data_q[4:0]};
+      header_out = {header_write, 1'b1, header_execute && header_refuse, mid_data_q[4:0]};
     end
   end
 
@@ -301,8 +301,9 @@ module dpc_ring #(
         ADDR_STEP: read_value[5:0] = step_q;
         ADDR_COEF_INDEX: read_value[5:0] = coef_index_q;
         ADDR_COEF_CMD: read_value[2:0] = {cmd_refused_q, cmd_done_q, coef_busy};
-        ADDR_STATUS: read_value = {status_copy_q.voids, status_copy_q.updates, 2'b00, status_copy_q.active_set, 4'b0000, status_copy_q.saturated, cfg_pending_q, status_copy_q.loaded, core_ready_sync};
-        ADDR_VOID_CAUSE: read_value[3:0] = status_copy_q.void_cause;
+        ADDR_STATUS: read_value = core_ready_sync ? {status_copy_q.voids, status_copy_q.updates, 2'b00, status_copy_q.active_set, 4'b0000,
+                                                     status_copy_q.saturated, cfg_pending_q, status_copy_q.loaded, 1'b1} : 32'h0000_0004;
+        ADDR_VOID_CAUSE: read_value[3:0] = core_ready_sync ? status_copy_q.void_cause : 4'd0;
         default: read_value = '0;
       endcase
     end

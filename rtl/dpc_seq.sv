@@ -72,7 +72,7 @@ module dpc_seq (
   // INPUT REGISTERS
   logic [5:0] set_q;
   logic       hold_q;
-  logic       correct_q;
+  logic       correct_q;                  // filter side of CORRECT_EN, one cycle behind the core's copy
 
   always_ff @(posedge clk) begin
     set_q <= seq_set;
@@ -94,11 +94,14 @@ module dpc_seq (
   logic       loaded_q;
   logic       written_q;                  // ring wrote the active index since its load
   logic       reload_q;
+  logic       settle_q;                   // first cycle of the new set
   logic       change_busy;
   logic       change_trigger;
 
+  // No sequence starts in the first cycle of a new set, because set_q still holds seq_set from the
+  // cycle before. A change seen then is taken one cycle later, from seq_set of that first cycle.
   assign change_busy = change_cycle_q != 3'd0;
-  assign change_trigger = correct_q && !change_busy && (!loaded_q || set_q != active_index_q || reload_q);
+  assign change_trigger = cfg_correct_en && !change_busy && !settle_q && (!loaded_q || set_q != active_index_q || reload_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,13 +116,22 @@ module dpc_seq (
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_q <= 1'b0;
+    end else begin
+      settle_q <= change_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (change_trigger) begin
       target_q <= set_q;
     end
   end
 
+  // A reload taken or waiting while CORRECT_EN is 0 is dropped.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !cfg_correct_en) begin
       reload_q <= 1'b0;
     end else if (cmd_reload) begin
       reload_q <= 1'b1;
@@ -180,7 +192,7 @@ module dpc_seq (
   assign win_last = win_busy_q && win_time_q == WINDOW_LAST;
   assign decim_ok = cfg_decim[0] && cfg_decim >= 8'd9;
   assign bank_free = !(pend_q && pend_bank_q == next_bank_q) && !(lms_busy_q && lms_bank_q == next_bank_q);
-  assign seg_start = correct_q && cfg_adapt_en && !hold_q && loaded_q && !change_busy && !change_trigger
+  assign seg_start = cfg_correct_en && cfg_adapt_en && !hold_q && loaded_q && !change_busy && !change_trigger
                      && interval_ok_q && (!win_busy_q || win_last) && bank_free && decim_ok;
   assign swap = seg_start && ready_q;
 

@@ -280,6 +280,7 @@ module nukus_dpc #(
     .clk          (clk),
     .rst          (rst),
     .test_en      (scan_en),
+    .correct_en   (cfg_correct_en),
     .tx_data      (tx_data),
     .tx_valid     (tx_valid),
     .fb_data      (fb_data),
