@@ -54,7 +54,8 @@ Registers
 
 Registers are 32 bits wide at byte addresses on the ring. Bits not listed read
 0 and ignore writes. A read of an unmapped address returns 0, and a write to
-it is ignored. Both are acknowledged with DONE.
+it is ignored. Both are acknowledged with DONE. A write to a RO register is
+ignored and acknowledged with DONE.
 
 =======  ==============  ====  =========  ==============================================
 Address  Name            Type  Reset      Fields
@@ -85,8 +86,8 @@ Address  Name            Type  Reset      Fields
 ``STATUS`` other than ``CORE_READY`` and ``CFG_PENDING``, and ``VOID_CAUSE``,
 are copies of core state, refreshed continuously by the status handshake, and
 at most 20 ``ring_clk`` cycles old. ``VOID_CAUSE`` is rewritten whenever a
-segment is voided, with every cause that applied to it, and is cleared by a
-core reset. Accepting a command clears DONE and REFUSED in ``COEF_CMD``, and its
+void segment is counted, with every cause that applied to it, and is cleared
+by a core reset. Accepting a command clears DONE and REFUSED in ``COEF_CMD``, and its
 completion sets DONE. A refused command, or one abandoned because the core
 went into reset, sets REFUSED and leaves DONE as it was. BUSY stays set until
 the command's handshake is back to idle. A refused frame also returns REFUSED
@@ -165,6 +166,12 @@ write-back                                index just written back, the ring's va
 Set change while a segment captures,      Every segment that has not updated is void
 aligns or updates                         (``VOID_CAUSE.SET_CHANGE``). Its update never reaches
                                           the shadow or the new set.
+Segment start due in the first cycle of   The segment starts, because its start is decided in
+a set-change sequence                     the cycle before. A ready shadow is swapped in, the
+                                          sequence voids the segment
+                                          (``VOID_CAUSE.SET_CHANGE``), and a write-back stores
+                                          the active set with that update. No other segment
+                                          starts while the sequence runs.
 LMS update ready while the shadow is      The update waits until the shadow is swapped at the
 still ready                               next segment start, or cleared by a set change.
 Configuration written mid-segment         Segments in flight keep the ``OFFSET``, ``DECIM``,

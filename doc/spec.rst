@@ -184,8 +184,11 @@ takes the reload command or the configuration with ``CORRECT_EN`` set: if the
 core takes it in cycle t, the set is active from cycle t+8. While
 ``CORRECT_EN`` is 0 no sequence runs and ``seq_set`` is not looked at; the
 sequence runs once the core takes a configuration with ``CORRECT_EN`` set.
-No segment starts while a sequence runs, including the cycle in which its set
-becomes active.
+A segment start that is due in the first cycle of a sequence still happens,
+because it is decided in the cycle before: a ready shadow is swapped in, the
+sequence voids the segment, and a write-back stores the active set with that
+update. No other segment starts while a sequence runs, including the cycle in
+which its set becomes active.
 
 A write-back writes the coefficients as the set word table gives them, the
 active gain in bits 255 to 240, and zeros in every other bit.
@@ -255,9 +258,10 @@ Alignment and accumulation
 
 When the window has closed and the LMS engine is free, alignment takes the
 feedback samples k = 0 to N(D)-1 in order, one every two cycles. For each
-one it computes n = offset + D*k. A sample with n > 2047 or n < T-1 is
-skipped. Otherwise alignment reads transmit words w-1 and w (w = n >> 3) in
-two cycles, holds the first, and rotates the pair by n mod 8 to give x(n) and
+one it computes n = offset + D*k. A sample with n > 2047 is skipped, and a
+sample with n < T-1 is read and then skipped. For each sample with n up to
+2047 alignment reads transmit words w-1 and w (w = n >> 3) in two cycles,
+holds the first, and rotates the pair by n mod 8 to give x(n) and
 the taps h(n) to h(n-T+1). Alignment of one segment takes at most 2*N(D)
 cycles, 460 for D = 9.
 
@@ -284,6 +288,11 @@ over two cycles from stage C into the accumulators, and stage D keeps only
 its flags. The constraints name both as two-cycle paths, and the read of an
 accumulator through ``read_select_q`` stays a one-cycle path.
 
+The engine takes a closed segment in the fourth cycle after the last cycle of
+its window, or once it is free, and its count runs from that cycle to the edge
+that marks the shadow ready. M counts every sample with n up to 2047, the
+skipped ones with n < T-1 included.
+
 Update
 ~~~~~~
 
@@ -306,9 +315,11 @@ because the window always runs to its end. ``seq_hold`` and the ``CTRL`` bits
 only stop new starts: segments already started run on.
 
 ``STATUS.UPDATES`` counts updates, and ``STATUS.VOIDS`` counts void segments,
-both modulo 256. A segment is counted once, when it first becomes void, and
-two segments voided in one cycle count two. ``VOID_CAUSE`` then holds every
-cause that voided a segment in that cycle.
+both modulo 256. A segment that is void when it closes, three cycles after
+the last cycle of its window, is counted then, with every cause that applied
+to it until then. A set change counts at once every closed segment that has
+not updated. Each segment is counted once, two counted in one cycle count
+two, and ``VOID_CAUSE`` then holds the causes of both.
 
 A ready shadow waits for the next segment start. With ``ADAPT_EN`` cleared
 or ``seq_hold`` high it stays pending, and the next set change discards it.
@@ -483,7 +494,9 @@ receives a request acts only after it has seen that request low once since
 its own reset, so a request left high across a reset is never taken twice.
 The ring side raises a request only when the synchronized acknowledge is low.
 A synchronized core-ready flag, low while the core is in reset, tells the
-ring side to drop its requests and refuse commands.
+ring side to drop its requests and refuse commands. Apart from the figures
+that this specification and the interface document give, the delays of the
+three handshakes are free.
 
 The saturation flag crosses inside the config and status handshakes, with no
 scheme of its own. The ``SAT_CLEAR`` request is bit 47 of the held bundle
@@ -515,8 +528,9 @@ The node forwards every byte it receives to ``ring_out_*`` exactly three
 ``ring_clk`` cycles later, changed as follows. A frame that arrives with DONE
 zero and HOP not zero is forwarded with HOP less one and is not executed. A frame that
 arrives with HOP zero and DONE zero is executed by this node and forwarded
-with DONE set, with REFUSED set if the node refused it, and, for a read, with
-the register's value in bytes 2 to 5. A frame that arrives with DONE set is
+with DONE set, with REFUSED set if the node refused it and cleared otherwise,
+and, for a read, with the register's value in bytes 2 to 5. A frame that
+arrives with DONE set is
 forwarded unchanged, whatever its HOP. A cycle with ``ring_in_valid`` low ends a frame, and six
 consecutive bytes with ``ring_in_valid`` high are one frame, so frames may
 follow each other with no gap. A frame that ends before its sixth byte has
@@ -557,8 +571,10 @@ at most 20 ``ring_clk`` cycles old.
 
 A coefficient command (``COEF_CMD`` = 1 read, 2 write, 3 reload) is refused
 while the previous command is busy or the core is not ready. A write of 0 to
-``COEF_CMD`` does nothing when no command is busy. A command is sent to the core only after every
-configuration transfer pending when it was written has completed, so the core
+``COEF_CMD`` does nothing when no command is busy. While a command is busy or
+the core is not ready, a write to ``COEF_CMD`` is refused whatever its value.
+A command is sent to the core only after every configuration transfer
+pending when it was written has completed, so the core
 always sees configuration and commands in the order in which they were
 written. A reload takes its index from ``seq_set``, not ``COEF_INDEX``, and
 is done once the core has taken it. With ``CORRECT_EN`` 0 in the core a
