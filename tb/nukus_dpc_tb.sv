@@ -1391,7 +1391,8 @@ module nukus_dpc_tb;
     end
   endfunction
 
-  // Executed frames come back with DONE. Other frames are forwarded with HOP less one, or unchanged.
+  // Done frames are forwarded unchanged, frames for a later node with HOP less one, and the rest with DONE,
+  // whole or cut. A header with no address behind it cannot be refused.
   function automatic void check_frame();
     logic [7:0] header;
     logic [7:0] seen;
@@ -1399,17 +1400,17 @@ module nukus_dpc_tb;
     header = frame_in[0];
     seen = frame_out[0];
     last_checked = 5;
-    if (header[3:0] != 4'd0) begin
-      if (seen !== {header[7:4], header[3:0] - 4'd1}) begin
-        fail(CHECK_RING, $sformatf("header %h forwarded as %h, expected HOP less one", header, seen));
-      end
-    end else if (header[6]) begin
+    if (header[6]) begin
       if (seen !== header) begin
         fail(CHECK_RING, $sformatf("header %h of a done frame forwarded as %h", header, seen));
       end
+    end else if (header[3:0] != 4'd0) begin
+      if (seen !== {header[7:4], header[3:0] - 4'd1}) begin
+        fail(CHECK_RING, $sformatf("header %h forwarded as %h, expected HOP less one", header, seen));
+      end
     end else begin
-      if (seen[7] !== header[7] || seen[4] !== header[4] || seen[3:0] !== 4'd0 || (frame_length == 6 && seen[6] !== 1'b1)) begin
-        fail(CHECK_RING, $sformatf("header %h of an executed frame forwarded as %h", header, seen));
+      if (seen[7] !== header[7] || seen[6] !== 1'b1 || seen[4] !== header[4] || seen[3:0] !== 4'd0 || (frame_length == 1 && seen[5] !== 1'b0)) begin
+        fail(CHECK_RING, $sformatf("header %h of an executed %0d-byte frame forwarded as %h", header, frame_length, seen));
       end
       // read data replace bytes 2 to 5, so a read is checked on its address only
       if (!header[7]) begin
