@@ -181,6 +181,7 @@ plusargs = [
   "+test=ring_reset +sram_rule +period_ns=0.909",
   "+test=both_resets +sram_rule +period_ns=0.909",
   "+test=config +sram_rule +period_ns=0.909",
+  "+test=ring_node +sram_rule +period_ns=0.909",
   "+test=random +seed=2 +sram_rule +period_ns=0.909",
   "+test=random +seed=3 +sram_rule +period_ns=0.909",
   "+test=sat_lanes +sram_rule +period_ns=0.909",

@@ -8,6 +8,7 @@ module nukus_dpc_tb;
   localparam real RING_PHASE_NS = 1.37;        // keeps the ring edges away from the core edges
   localparam int CORE_RESET_CYCLES = 24;
   localparam int RING_RESET_CYCLES = 8;
+  localparam int CORE_RESET_SLOW = 26;         // the least core reset at 800 ps, which also holds at 909 ps
   localparam int CONFIG_BOUND = 160;           // core cycles from a ring write to its use in the core
   localparam int RESEND_BOUND = 240;           // core cycles from a reset release to the configuration in the core
   localparam int SECOND_SEQUENCE_BOUND = 20;
@@ -312,6 +313,9 @@ module nukus_dpc_tb;
   int         frame_length;
   int         ring_replies;
   logic [47:0] reply_frame;
+  int         reply_length;
+  longint     reply_ring;                      // ring cycle of the header of the last reply
+  longint     frame_first_ring;
   longint     frame_end_ring;
   int         frame_action;
 
@@ -1423,6 +1427,8 @@ module nukus_dpc_tb;
       end
     end
     reply_frame = {frame_out[5], frame_out[4], frame_out[3], frame_out[2], frame_out[1], frame_out[0]};
+    reply_length = frame_length;
+    reply_ring = frame_first_ring;
     ring_replies = ring_replies + 1;
     count_frames = count_frames + 1;
   endfunction
@@ -1452,6 +1458,9 @@ module nukus_dpc_tb;
     if (!expected) begin
       frame_length = 0;
       return;
+    end
+    if (frame_length == 0) begin
+      frame_first_ring = ring_cycle - 3;
     end
     if (frame_length < 6) begin
       frame_in[frame_length] = rec_in_data[q];
@@ -2712,6 +2721,345 @@ module nukus_dpc_tb;
     check_status();
   endtask
 
+  // RUN: RING NODE
+  // Cut frames, one-byte frames above all, and reads of STATUS and VOID_CAUSE back to back as the core
+  // enters reset.
+  localparam int READ_RESETS = 10;
+  localparam int READS_OVER_RESET = 8;
+  localparam int AIM_READ = 2;
+  localparam realtime SAME_TIME_NS = 0.0005;
+
+  realtime ring_edge_time [RECORD];
+
+  always @(posedge ring_clk) begin
+    ring_edge_time[ring_cycle % RECORD] = $realtime;
+  end
+
+  // Sends the first length bytes of frame, with idle on ring_in_data in the low cycle behind them, and
+  // checks every byte that leaves.
+  task automatic cut_frame(input logic [47:0] frame, input int length, input logic [7:0] idle, input logic [47:0] expected);
+    int mark;
+    @(posedge ring_clk);
+    mark = ring_replies;
+    for (int i = 0; i < length; i++) begin
+      queue_data.push_back(frame[8*i +: 8]);
+      queue_valid.push_back(1'b1);
+    end
+    queue_data.push_back(idle);
+    queue_valid.push_back(1'b0);
+    for (int i = 0; i < length + 12 && ring_replies == mark; i++) begin
+      @(posedge ring_clk);
+    end
+    if (ring_replies == mark || reply_length != length) begin
+      fail(CHECK_RING, $sformatf("no %0d-byte reply to a %0d-byte frame with header %h", length, length, frame[7:0]));
+      return;
+    end
+    for (int i = 0; i < length; i++) begin
+      if (reply_frame[8*i +: 8] !== expected[8*i +: 8]) begin
+        fail(CHECK_RING, $sformatf("%0d-byte frame with header %h: byte %0d left as %h, expected %h", length, frame[7:0], i,
+                                   reply_frame[8*i +: 8], expected[8*i +: 8]));
+      end
+    end
+  endtask
+
+  // A read of ID and, with no idle cycle between, a one-byte frame.
+  task automatic byte_behind_frame(input logic [7:0] header, input logic [7:0] expected);
+    logic [47:0] frame;
+    logic [47:0] first;
+    int mark;
+    frame = {32'hFFFF_FFFF, REG_ID, 8'h00};
+    first = '0;
+    @(posedge ring_clk);
+    mark = ring_replies;
+    for (int i = 0; i < 6; i++) begin
+      queue_data.push_back(frame[8*i +: 8]);
+      queue_valid.push_back(1'b1);
+    end
+    queue_data.push_back(header);
+    queue_valid.push_back(1'b1);
+    queue_data.push_back(8'h00);
+    queue_valid.push_back(1'b0);
+    for (int i = 0; i < 24 && ring_replies < mark + 2; i++) begin
+      @(posedge ring_clk);
+      if (ring_replies == mark + 1) begin
+        first = reply_frame;
+      end
+    end
+    if (first !== {ID_BASE + 32'(taps), REG_ID, 8'h40}) begin
+      fail(CHECK_RING, $sformatf("a read of ID with a byte behind it came back as %h", first));
+    end
+    if (ring_replies < mark + 2 || reply_length != 1 || reply_frame[7:0] !== expected) begin
+      fail(CHECK_RING, $sformatf("one-byte header %h behind a whole frame left as %h, expected %h", header, reply_frame[7:0], expected));
+    end
+  endtask
+
+  task automatic ring_cut_frames();
+    logic [7:0] one_byte [14] = '{8'h00, 8'h80, 8'h02, 8'h83, 8'h01, 8'h8F, 8'h10, 8'h20, 8'hA2, 8'h40, 8'hC0, 8'hC5, 8'h60, 8'h4F};
+    logic [7:0] one_byte_out [14] = '{8'h40, 8'hC0, 8'h01, 8'h82, 8'h00, 8'h8E, 8'h50, 8'h40, 8'hA1, 8'h40, 8'hC0, 8'hC5, 8'h60, 8'h4F};
+    logic [47:0] tail = {8'h83, 8'h02, 8'h80, 8'h00, REG_COEF_WORD0, 8'h80};
+    logic [47:0] tail_out [7] = '{48'h0, 48'h82, 48'h8301, 48'h83_02C0, 48'h0000_8040, 48'h83_0280_0040, 48'h8302_8000_40C0};
+    bit tail_seen [7];
+    logic [7:0] header;
+    logic [31:0] id;
+    logic [31:0] value;
+    bit refused;
+    int mark;
+
+    id = ID_BASE + 32'(taps);
+
+    // one byte, then ring_in_valid low
+    foreach (one_byte[i]) begin
+      cut_frame({40'h0, one_byte[i]}, 1, 8'h00, {40'h0, one_byte_out[i]});
+    end
+    for (int i = 0; i < 4; i++) begin
+      byte_behind_frame(one_byte[i], one_byte_out[i]);
+    end
+
+    // frames cut after 2 to 5 bytes
+    for (int length = 2; length <= 5; length++) begin
+      cut_frame({32'hFFFF_FFFF, REG_ID, 8'h00}, length, 8'h00, {id, REG_ID, 8'h40});
+      cut_frame({32'h0000_0003, REG_CTRL, 8'h02}, length, 8'h00, {32'h0000_0003, REG_CTRL, 8'h01});
+      cut_frame({32'h0000_0123, REG_INTERVAL, 8'h80}, length, 8'h00, {32'h0000_0123, REG_INTERVAL, 8'hC0});
+      cut_frame({32'h0000_0123, REG_INTERVAL, 8'h83}, length, 8'h00, {32'h0000_0123, REG_INTERVAL, 8'h82});
+      cut_frame({32'h0000_0001, REG_COEF_CMD, 8'h80}, length, 8'h00, {32'h0000_0001, REG_COEF_CMD, 8'hC0});
+      cut_frame({32'h0000_0003, REG_CTRL, 8'hC3}, length, 8'h00, {32'h0000_0003, REG_CTRL, 8'hC3});
+    end
+    expect_register(REG_CTRL, 32'h0);
+    expect_register(REG_INTERVAL, 32'h400);
+    expect_register(REG_COEF_CMD, 32'h0);
+
+    // one-byte write header in a core reset
+    // The idle byte behind it is the COEF_CMD address, which the node refuses while the core is in reset,
+    // so a header that took it as its address would leave with REFUSED.
+    fork
+      core_reset_pulse(200);
+      begin
+        ring_wait(8);
+        reg_read(REG_STATUS, value);
+        if (value !== 32'h4) begin
+          fail(CHECK_REGISTER, $sformatf("STATUS %h during a core reset, expected 00000004", value));
+        end
+        cut_frame({40'h0, 8'h80}, 1, REG_COEF_CMD, {40'h0, 8'hC0});
+        reg_read(REG_STATUS, value);
+        if (value[0] !== 1'b0) begin
+          fail(CHECK_BENCH, "the core left reset before the one-byte frame had passed");
+        end
+      end
+    join
+    wait_config();
+
+    // tails of a frame that the node's own ring reset cut at the front
+    for (int shift = 3; shift < 14; shift++) begin
+      mark = ring_replies;
+      fork
+        ring_reset_pulse(RING_RESET_CYCLES);
+        begin
+          ring_wait(shift);
+          ring_push(tail, 6);
+        end
+      join
+      ring_wait(16);
+      if (ring_replies != mark) begin
+        tail_seen[reply_length] = 1'b1;
+        for (int i = 0; i < reply_length; i++) begin
+          if (reply_frame[8*i +: 8] !== tail_out[reply_length][8*i +: 8]) begin
+            fail(CHECK_RING, $sformatf("%0d-byte tail after a ring reset: byte %0d left as %h, expected %h", reply_length, i,
+                                       reply_frame[8*i +: 8], tail_out[reply_length][8*i +: 8]));
+          end
+        end
+      end
+    end
+    for (int length = 1; length <= 5; length++) begin
+      if (!tail_seen[length]) begin
+        fail(CHECK_BENCH, $sformatf("no %0d-byte tail came through after a ring reset", length));
+      end
+    end
+    wait_config();
+
+    // one-byte write header behind a command
+    // Its idle byte is a window address, locked while the command runs. The COEF_INDEX write behind it must
+    // be refused, which shows that the command was still busy.
+    saturation_setup();
+    reg_write(REG_COEF_INDEX, 32'd0, refused);
+    @(posedge ring_clk);
+    mark = ring_replies;
+    frame_action = ACTION_COEF;
+    ring_push({32'd1, REG_COEF_CMD, 8'h80}, 6);
+    queue_data.push_back(8'h80);
+    queue_valid.push_back(1'b1);
+    queue_data.push_back(REG_COEF_WORD0);
+    queue_valid.push_back(1'b0);
+    ring_push({32'd5, REG_COEF_INDEX, 8'h80}, 6);
+    header = '0;
+    for (int i = 0; i < 40 && ring_replies < mark + 3; i++) begin
+      @(posedge ring_clk);
+      if (ring_replies == mark + 2 && reply_length == 1) begin
+        header = reply_frame[7:0];
+      end
+    end
+    if (header !== 8'hC0) begin
+      fail(CHECK_RING, $sformatf("a one-byte write header behind a command left as %h, expected c0", header));
+    end
+    if (ring_replies < mark + 3 || reply_frame[5] !== 1'b1) begin
+      fail(CHECK_BENCH, "the command was not busy while the one-byte frame passed");
+    end
+    value = 32'h1;
+    for (int i = 0; i < POLLS && value[0]; i++) begin
+      reg_read(REG_COEF_CMD, value);
+    end
+    coef_busy_hi = cycle;
+    if (value !== 32'h2) begin
+      fail(CHECK_REGISTER, $sformatf("COEF_CMD reads %h after a read command, expected DONE", value));
+    end
+  endtask
+
+  // The ring edges on which the node's synchronizer can first show the core-ready flag low, if the flag
+  // fell at time fall: the second edge after the fall, or one earlier if an edge met the fall.
+  function automatic void ready_low_edges(realtime fall, output longint first, output longint last);
+    longint after;
+    after = ring_cycle - 1;
+    while (ring_edge_time[(after - 1) % RECORD] > fall + SAME_TIME_NS) begin
+      after = after - 1;
+    end
+    last = after + 1;
+    first = (ring_edge_time[(after - 1) % RECORD] >= fall - SAME_TIME_NS) ? after : after + 1;
+  endfunction
+
+  // Reads one register back to back over a core reset whose pin falls delay ring cycles after the first
+  // read. A read is sampled as its header leaves, with the flag as the synchronizer showed it after the
+  // edge that took the header into the middle stage. Returns whether a read met the first ring cycle with
+  // the flag low, and how many ring cycles the header of read AIM_READ came after that cycle.
+  task automatic reads_over_reset(input logic [7:0] address, input int delay, input logic [31:0] earlier, output bit hit,
+                                  output int aim_late);
+    logic [31:0] value [READS_OVER_RESET];
+    longint header [READS_OVER_RESET];
+    realtime fall;
+    longint low_first;
+    longint low_last;
+
+    fork
+      for (int i = 0; i < READS_OVER_RESET; i++) begin
+        reg_read(address, value[i]);
+        header[i] = reply_ring;
+      end
+      begin
+        ring_wait(delay);
+        core_reset_pulse(CORE_RESET_SLOW);
+      end
+      begin
+        @(negedge rst_n);
+        repeat (3) @(posedge clk);
+        fall = $realtime;
+        ring_wait(3);
+        ready_low_edges(fall, low_first, low_last);
+      end
+    join
+
+    hit = 1'b0;
+    aim_late = int'(header[AIM_READ] - (low_last - 1));
+    for (int i = 0; i < READS_OVER_RESET; i++) begin
+      if (header[i] == low_last - 1 && low_first == low_last) begin
+        hit = 1'b1;
+      end
+      if (address == REG_STATUS) begin
+        if (value[i][0] === 1'b0 && value[i] !== 32'h4) begin
+          fail(CHECK_REGISTER, $sformatf("STATUS %h with CORE_READY 0 as the core enters reset, expected 00000004", value[i]));
+        end
+        if (header[i] <= low_first - 2 && value[i] !== earlier) begin
+          fail(CHECK_REGISTER, $sformatf("STATUS %h before the core reset, expected %h", value[i], earlier));
+        end
+        if (header[i] >= low_last - 1 && value[i][0] === 1'b1 && value[i][STATUS_SATURATED] !== 1'b0) begin
+          fail(CHECK_REGISTER, $sformatf("STATUS %h after a core reset: SATURATED set", value[i]));
+        end
+        if ((header[i] <= low_first - 2 && value[i][0] !== 1'b1) || (header[i] == low_last - 1 && value[i][0] !== 1'b0)) begin
+          fail(CHECK_BENCH, $sformatf("STATUS %h with its header in ring cycle %0d disagrees with the flag seen low from edge %0d",
+                                      value[i], header[i], low_last));
+        end
+      end else begin
+        if (header[i] <= low_first - 2 && value[i] !== earlier) begin
+          fail(CHECK_REGISTER, $sformatf("VOID_CAUSE %h before the core reset, expected %h", value[i], earlier));
+        end
+        if (header[i] >= low_last - 1 && value[i] !== 32'h0) begin
+          fail(CHECK_REGISTER, $sformatf("VOID_CAUSE %h with the core in reset or after it, expected 0", value[i]));
+        end
+      end
+    end
+  endtask
+
+  task automatic ring_reads_over_reset();
+    logic [7:0] address;
+    logic [31:0] status;
+    logic [31:0] cause;
+    longint start;
+    bit hit;
+    int status_hits;
+    int cause_hits;
+    int delay;
+    int aim_late;
+    int shift;
+
+    status_hits = 0;
+    cause_hits = 0;
+    delay = 12;
+    coef_write(7, saturation_set());
+    seq_set_request = 7;
+    wait_load();
+    configure(1000, 16, 64, 9, 14);
+
+    for (int trial = 0; trial < 2 * READ_RESETS; trial++) begin
+      address = (trial < READ_RESETS) ? REG_STATUS : REG_VOID_CAUSE;
+
+      // a segment voided by a transmit gap, then a clip
+      set_ctrl(3);
+      wait_start(start);
+      tx_gap_cycle = start + 77;
+      core_at(start + 16 + WINDOW_CYCLES + 10);
+      check_void_now();
+      set_ctrl(1);
+      wait_quiet();
+      script(1'b1, lane_word(trial % LANES, 16'h7FFF));
+      script_wait();
+      expect_saturated(1'b1, "a clip");
+      check_status();
+      reg_read(REG_STATUS, status);
+      reg_read(REG_VOID_CAUSE, cause);
+      if (status[13:8] !== 6'd7 || status[3:0] !== 4'b1011 || status[31:24] == 8'd0 || cause == 32'd0) begin
+        fail(CHECK_BENCH, $sformatf("STATUS %h and VOID_CAUSE %h before the reset, the run needs set 7, SATURATED and a void", status, cause));
+      end
+
+      // Each run moves the reset by what the last one measured, so that the header of read AIM_READ leaves
+      // in the last ring cycle with the flag seen high, the first with it low, or the one after.
+      reads_over_reset(address, delay, (address == REG_STATUS) ? status : cause, hit, aim_late);
+      shift = (trial + 1) % 3 - 1;
+      delay = delay + aim_late + shift;
+      if (delay < 0 || delay > 40) begin
+        delay = 12;
+      end
+      if (hit) begin
+        if (address == REG_STATUS) begin
+          status_hits = status_hits + 1;
+        end else begin
+          cause_hits = cause_hits + 1;
+        end
+      end
+      wait_load();
+      wait_config();
+    end
+    $display("ring node run: %0d of %0d resets under STATUS reads and %0d of %0d under VOID_CAUSE reads had a read in the first ring cycle with the core-ready flag seen low",
+             status_hits, READ_RESETS, cause_hits, READ_RESETS);
+    if (status_hits == 0 || cause_hits == 0) begin
+      fail(CHECK_BENCH, "no read met the first ring cycle with the core-ready flag seen low");
+    end
+  endtask
+
+  task automatic run_ring_node();
+    start_run();
+    wait_config();
+    ring_cut_frames();
+    ring_reads_over_reset();
+    check_status();
+  endtask
+
   // RUN: RANDOM
   // Random settings, set changes, seq_hold pulses and lost samples, from the run's seed.
   task automatic run_random();
@@ -3445,6 +3793,9 @@ module nukus_dpc_tb;
     frame_length = 0;
     ring_replies = 0;
     reply_frame = '0;
+    reply_length = 0;
+    reply_ring = 0;
+    frame_first_ring = 0;
     frame_end_ring = 0;
     frame_action = ACTION_NONE;
 
@@ -3471,6 +3822,7 @@ module nukus_dpc_tb;
       "ring_reset":       run_ring_reset();
       "both_resets":      run_both_resets();
       "config":           run_config();
+      "ring_node":        run_ring_node();
       "random":           run_random();
       "sat_lanes":        begin start_run(); run_sat_lanes(); end
       "sat_limits":       begin start_run(); run_sat_limits(); end
