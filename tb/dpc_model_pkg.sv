@@ -540,6 +540,73 @@ package dpc_model_pkg;
     endfunction
   endclass
 
+  // CORRECT_EN IN THE CORE
+  // The values that the core's copy of CORRECT_EN may have held in each cycle (bit v for value v). While a
+  // bundle that changes it is on its way, a cycle holds both values until dac_data or a set load shows the take.
+  // The filter applies the copy of cycle c-2 to the samples of cycle c, so a segment that starts in cycle s is
+  // void when the copy is 0 in any cycle from s-2 to s+255.
+  localparam int CORRECTION_HISTORY = 4096;
+  localparam int CORRECTION_LEAD = 2;
+
+  localparam int CORRECTION_ON = 0;
+  localparam int CORRECTION_OFF = 1;
+  localparam int CORRECTION_UNKNOWN = 2;
+
+  class dpc_correction;
+    logic [1:0] values [CORRECTION_HISTORY];
+    longint     newest;
+
+    function new();
+      newest = -1;
+      for (int i = 0; i < CORRECTION_HISTORY; i++) begin
+        values[i] = 2'b01;
+      end
+    endfunction
+
+    function void record(longint cycle, logic [1:0] value);
+      values[cycle % CORRECTION_HISTORY] = value;
+      newest = cycle;
+    endfunction
+
+    function logic [1:0] at(longint cycle);
+      if (cycle < 0 || cycle > newest || cycle <= newest - CORRECTION_HISTORY) begin
+        return 2'b11;
+      end
+      return values[cycle % CORRECTION_HISTORY];
+    endfunction
+
+    // Every cycle from first on held value.
+    function void known_from(longint first, bit value);
+      for (longint c = newest; c >= first && c >= 0 && c > newest - CORRECTION_HISTORY; c--) begin
+        if (values[c % CORRECTION_HISTORY] == 2'b11) begin
+          values[c % CORRECTION_HISTORY] = value ? 2'b10 : 2'b01;
+        end
+      end
+    endfunction
+
+    // Cycle last and the open cycles just before it held value.
+    function void known_until(longint last, bit value);
+      for (longint c = last; c >= 0 && c > newest - CORRECTION_HISTORY && values[c % CORRECTION_HISTORY] == 2'b11; c--) begin
+        values[c % CORRECTION_HISTORY] = value ? 2'b10 : 2'b01;
+      end
+    endfunction
+
+    // Off when one cycle of first to last surely held 0, on when all surely held 1.
+    function int over(longint first, longint last);
+      bit open;
+      open = 1'b0;
+      for (longint c = first; c <= last; c++) begin
+        if (at(c) == 2'b01) begin
+          return CORRECTION_OFF;
+        end
+        if (at(c) != 2'b10) begin
+          open = 1'b1;
+        end
+      end
+      return open ? CORRECTION_UNKNOWN : CORRECTION_ON;
+    endfunction
+  endclass
+
   // COEFFICIENT RAM
   // Contents as far as the bench knows them: a word is unknown until written, or one of two after a torn access.
   class dpc_coef_ram;

@@ -11,7 +11,6 @@ module nukus_dpc_tb;
   localparam int CORE_RESET_SLOW = 26;         // the least core reset at 800 ps, which also holds at 909 ps
   localparam int CONFIG_BOUND = 160;           // core cycles from a ring write to its use in the core
   localparam int RESEND_BOUND = 240;           // core cycles from a reset release to the configuration in the core
-  localparam int SECOND_SEQUENCE_BOUND = 20;
   localparam int START_SLACK = 4;
   localparam int ENGINE_MARGIN = 4;
   localparam int SHOWN = 5;
@@ -174,8 +173,10 @@ module nukus_dpc_tb;
   logic [127:0] exp_first [8];
   logic [127:0] exp_second [8];
   bit           exp_ambiguous [8];
+  bit           exp_first_on [8];              // CORRECT_EN of exp_first
   bit           enable_switched;
   logic [127:0] dac_seen [HISTORY];
+  dpc_correction correction;                   // CORRECT_EN in the core, cycle by cycle
 
   // coefficient store
   dpc_set      active;
@@ -191,6 +192,10 @@ module nukus_dpc_tb;
   longint load_void_until;
   longint load_block_from;
   bit     load_late_reported;
+  bit     load_from_take;                      // the load is counted from the take of CORRECT_EN
+  bit     load_take_seen;
+  longint last_take;                           // last take of CORRECT_EN that dac_data showed
+  longint load_settle;                         // first cycle of a new set
   dpc_set late_head;
   longint late_head_until;
   bit     late_head_either;
@@ -550,6 +555,7 @@ module nukus_dpc_tb;
       bank_free_upper[1] = 0;
       engine_free_by = 0;
       load_expected = 1'b0;
+      load_settle = -1;
       late_head_until = -1;
       cfg_old = config_reset();
       cfg_new = cfg_old;
@@ -569,6 +575,7 @@ module nukus_dpc_tb;
     enable_switched = 1'b0;
     if (cfg_ring.ctrl[0]) begin
       expect_load_window(cycle + SET_CHANGE_CYCLES, cfg_hi + SET_CHANGE_CYCLES + SET_CHANGE_WAIT);
+      load_from_take = 1'b1;
     end
   endfunction
 
@@ -598,12 +605,17 @@ module nukus_dpc_tb;
     if (exp_ambiguous[slot] && !enable_switched && exp_second[slot] != exp_first[slot] &&
         dac_valid === 1'b1 && dac_data === exp_first[slot]) begin
       unswitched_sample = cycle - FILTER_LATENCY;
+      correction.known_until(unswitched_sample - CORRECTION_LEAD, exp_first_on[slot]);
     end
     if (exp_ambiguous[slot] && !enable_switched && exp_second[slot] != exp_first[slot] &&
         dac_valid === 1'b1 && dac_data === exp_second[slot]) begin
       note("correction switched");
       switch_sample = cycle - FILTER_LATENCY;
       enable_switched = 1'b1;
+      correction.known_from(switch_sample - CORRECTION_LEAD, !exp_first_on[slot]);
+      if (unswitched_sample == switch_sample - 1) begin
+        take_seen(switch_sample - TAKE_TO_CORRECTION);
+      end
       if (cfg_changing) begin
         cfg_old = cfg_new;
         cfg_changing = 1'b0;
@@ -717,6 +729,8 @@ module nukus_dpc_tb;
 
   function automatic void expect_load_exact(longint t);
     load_expected = 1'b1;
+    load_from_take = 1'b0;
+    load_take_seen = 1'b0;
     load_index = seq_set_value;
     load_lo = t + SET_CHANGE_CYCLES;
     load_hi = t + SET_CHANGE_CYCLES;
@@ -731,6 +745,8 @@ module nukus_dpc_tb;
 
   function automatic void expect_load_window(longint lo, longint hi);
     load_expected = 1'b1;
+    load_from_take = 1'b0;
+    load_take_seen = 1'b0;
     load_index = seq_set_value;
     load_lo = lo;
     load_hi = hi;
@@ -756,22 +772,46 @@ module nukus_dpc_tb;
     active_written = 1'b0;
     load_expected = 1'b0;
     late_head_until = -1;
+
+    // The sample on dac_data now was filtered with the CORRECT_EN of cycle-7, which the trigger of this load needed.
+    if (load_from_take && !load_take_seen && unswitched_sample == cycle - FILTER_LATENCY) begin
+      fail(CHECK_SEQUENCE, $sformatf("set %0d active in cycle %0d, before CORRECT_EN was taken 8 cycles earlier",
+                                     load_index, cycle));
+    end
+    if (load_from_take && cfg_changing && cfg_new.ctrl[0]) begin
+      correction.known_from(cycle - SET_CHANGE_CYCLES + 1, 1'b1);
+    end
     if (cfg_changing && cfg_new.ctrl[0]) begin
       enable_switched = 1'b1;
       cfg_old = cfg_new;
       cfg_changing = 1'b0;
     end
+    load_from_take = 1'b0;
+    load_take_seen = 1'b0;
 
-    // seq_set moved on while this sequence ran
-    if (seq_set_value != active.index && correct_on()) begin
-      load_expected = 1'b1;
-      load_index = seq_set_value;
-      load_lo = cycle + 1;
-      load_hi = cycle + SECOND_SEQUENCE_BOUND;
-      load_void_until = cycle + 2;
-      load_block_from = cycle + 3;
-      load_late_reported = 1'b0;
-      set_change_begin(cycle, cycle + 2);
+    // a second sequence takes seq_set of this cycle, the first one of the new set
+    load_settle = cycle;
+  endfunction
+
+  // The take of a bundle that switched CORRECT_EN, seen at dac_data. A load that it starts is due exactly
+  // eight cycles after it.
+  function automatic void take_seen(longint t);
+    note($sformatf("CORRECT_EN taken on edge %0d", t));
+    last_take = t;
+    if (!load_expected || !load_from_take || load_take_seen) begin
+      return;
+    end
+    load_take_seen = 1'b1;
+    load_lo = t + SET_CHANGE_CYCLES;
+    load_hi = load_lo;
+    if (t >= coef_busy_lo && t <= coef_busy_hi) begin
+      load_hi = load_hi + SET_CHANGE_WAIT;
+    end
+    load_void_until = t + 1;
+    load_block_from = t + 2;
+    if (have_last_start && last_start >= load_block_from) begin
+      fail(CHECK_SEQUENCE, $sformatf("segment start in cycle %0d during the set change that the take of edge %0d started",
+                                     last_start, t));
     end
   endfunction
 
@@ -893,6 +933,23 @@ module nukus_dpc_tb;
     dpc_set result;
     longint earliest;
     longint done_by;
+
+    // CORRECT_EN in the core around the capture
+    if (correction.at(segment.start - 1) == 2'b01) begin
+      fail(CHECK_SEQUENCE, $sformatf("segment %0d started in cycle %0d, with CORRECT_EN 0 in the core in the cycle before",
+                                     segment.number, segment.start));
+    end
+    case (correction.over(segment.start - CORRECTION_LEAD, segment.start + SEGMENT_WORDS - 1))
+      CORRECTION_OFF: begin
+        segment.tx_gap = 1'b1;
+      end
+      CORRECTION_UNKNOWN: begin
+        fail(CHECK_BENCH, $sformatf("segment %0d closed while the bench does not know CORRECT_EN in the core over its capture",
+                                    segment.number));
+      end
+      default: begin
+      end
+    endcase
     cause = segment.void_cause();
     note($sformatf("segment %0d window closed, count %0d, cause %0d", segment.number, segment.count, cause));
 
@@ -953,6 +1010,9 @@ module nukus_dpc_tb;
       seq_set_change();
     end
     seq_set = 6'(seq_set_value);
+    if (cycle == load_settle && !load_expected && !core_in_reset && correct_on() && seq_set_value != active.index) begin
+      expect_load_exact(cycle);
+    end
 
     drive_feedback();
   endfunction
@@ -1031,6 +1091,7 @@ module nukus_dpc_tb;
     if (!core_sync2) begin
       clear_slot(cycle);
       history = '0;
+      correction.record(cycle, 2'b01);
       return;
     end
     if (core_in_reset) begin
@@ -1043,6 +1104,8 @@ module nukus_dpc_tb;
     clips = filter_clips(data, history, coef_bus, taps);
     old_on = cfg_old.ctrl[0];
     new_on = cfg_changing ? cfg_new.ctrl[0] : old_on;
+    correction.record(cycle, (old_on != new_on) ? 2'b11 : old_on ? 2'b10 : 2'b01);
+    exp_first_on[slot] = old_on;
     exp_clip_first[slot] = (tx_valid && old_on) ? clips : '0;
     exp_clip_second[slot] = (tx_valid && new_on) ? clips : '0;
     exp_valid[slot] = tx_valid;
@@ -1548,6 +1611,7 @@ module nukus_dpc_tb;
     note($sformatf("configuration ctrl %0d sent, settled by %0d", cfg_new.ctrl, cfg_hi));
     if (cfg_new.ctrl[0] && !cfg_old.ctrl[0] && !load_expected && (!loaded || seq_set_value != active.index)) begin
       expect_load_window(t + SET_CHANGE_CYCLES, cfg_hi + SET_CHANGE_CYCLES + SET_CHANGE_WAIT);
+      load_from_take = 1'b1;
     end
   endfunction
 
@@ -3678,11 +3742,13 @@ module nukus_dpc_tb;
       exp_first[i] = '0;
       exp_second[i] = '0;
       exp_ambiguous[i] = 1'b0;
+      exp_first_on[i] = 1'b0;
     end
     enable_switched = 1'b0;
     for (int i = 0; i < HISTORY; i++) begin
       dac_seen[i] = '0;
     end
+    correction = new();
     active = new();
     late_head = new();
     loaded = 1'b0;
@@ -3695,6 +3761,10 @@ module nukus_dpc_tb;
     load_void_until = -1;
     load_block_from = NEVER;
     load_late_reported = 1'b0;
+    load_from_take = 1'b0;
+    load_take_seen = 1'b0;
+    last_take = -1;
+    load_settle = -1;
     late_head_until = -1;
     late_head_either = 1'b0;
     started = 0;
