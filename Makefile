@@ -422,7 +422,7 @@ bench-random: $(VERIFY)/bench.f
 # Every run of the bench in the simulator's four-state mode, as the sign-off runs them in two states. All
 # runs are made before the target fails, and each passes on its exit code and its last line.
 FOUR_STATE_RUNS := workload min_interval set_change set_change_adapt voids core_reset ring_reset both_resets config ring_node \
-  random:2 random:3 $(SAT_RUNS) saturation
+  random:2 random:3 $(SAT_RUNS) saturation set_change_timing capture_correction correction_switch reload_correction_off
 
 bench-four-state: $(VERIFY)/bench_sram.f
 	@failed=0; for entry in $(FOUR_STATE_RUNS); do run=$${entry%%:*}; seed=1; case $$entry in *:*) seed=$${entry#*:};; esac; \

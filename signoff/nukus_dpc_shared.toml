@@ -194,6 +194,10 @@ plusargs = [
   "+test=sat_core_reset +sram_rule +period_ns=0.909",
   "+test=sat_off +sram_rule +period_ns=0.909",
   "+test=sat_take +sram_rule +period_ns=0.909",
+  "+test=set_change_timing +sram_rule +period_ns=0.909",
+  "+test=capture_correction +sram_rule +period_ns=0.909",
+  "+test=correction_switch +sram_rule +period_ns=0.909",
+  "+test=reload_correction_off +sram_rule +period_ns=0.909",
 ]
 
 # SRAM CLOCK EDGES

@@ -9,6 +9,7 @@ module nukus_dpc_tb;
   localparam int CORE_RESET_CYCLES = 24;
   localparam int RING_RESET_CYCLES = 8;
   localparam int CORE_RESET_SLOW = 26;         // the least core reset at 800 ps, which also holds at 909 ps
+  localparam int CORE_RESET_LONG = 40;         // long enough at 800 ps as well
   localparam int CONFIG_BOUND = 160;           // core cycles from a ring write to its use in the core
   localparam int RESEND_BOUND = 240;           // core cycles from a reset release to the configuration in the core
   localparam int START_SLACK = 4;
@@ -199,6 +200,11 @@ module nukus_dpc_tb;
   dpc_set late_head;
   longint late_head_until;
   bit     late_head_either;
+
+  // sequencing events, for the runs that check their cycles
+  longint swap_cycles [$];
+  int     swap_sets [$];
+  longint start_cycles [$];
 
   // updates waiting for a swap, oldest first
   dpc_set pending [$];
@@ -670,6 +676,11 @@ module nukus_dpc_tb;
     end
     if (seq_fb_sync === 1'b1) begin
       do_start(seq_swap === 1'b1 && !is_load);
+      start_cycles.push_back(cycle);
+    end
+    if (seq_swap === 1'b1) begin
+      swap_cycles.push_back(cycle);
+      swap_sets.push_back(int'(seq_active_set));
     end
     if (seq_active_set !== 6'(active.index)) begin
       fail(CHECK_SEQUENCE, $sformatf("seq_active_set %0d, expected %0d", seq_active_set, active.index));
@@ -3187,6 +3198,441 @@ module nukus_dpc_tb;
     check_sets(0, 8);
   endtask
 
+  // SEQUENCING EVENTS AGAINST A RUN'S INTENT
+  function automatic string event_list(longint base, longint cycles [$], int sets [$]);
+    string text;
+    text = "";
+    foreach (cycles[i]) begin
+      text = {text, (i > 0) ? ", " : "", $sformatf("t+%0d", cycles[i] - base)};
+      if (i < sets.size()) begin
+        text = {text, $sformatf(" (set %0d)", sets[i])};
+      end
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // The swaps since mark, with the set that each made active, against the expected ones. Cycles are shown from base.
+  function automatic void expect_swaps(string what, int mark, longint base, longint cycles [$], int sets [$]);
+    longint seen_cycles [$];
+    int seen_sets [$];
+    bit same;
+    for (int i = mark; i < swap_cycles.size(); i++) begin
+      seen_cycles.push_back(swap_cycles[i]);
+      seen_sets.push_back(swap_sets[i]);
+    end
+    same = seen_cycles.size() == cycles.size();
+    foreach (cycles[i]) begin
+      if (same && (seen_cycles[i] != cycles[i] || seen_sets[i] != sets[i])) begin
+        same = 1'b0;
+      end
+    end
+    if (!same) begin
+      fail(CHECK_SEQUENCE, $sformatf("%s: seq_swap in %s, expected in %s", what, event_list(base, seen_cycles, seen_sets),
+                                     event_list(base, cycles, sets)));
+    end
+  endfunction
+
+  // Waits up to count cycles for dac_data to show a take of CORRECT_EN other than previous.
+  task automatic wait_take(input longint previous, input int count, input string what);
+    for (int i = 0; i < count && last_take == previous; i++) begin
+      @(posedge clk);
+    end
+    if (last_take == previous) begin
+      fail(CHECK_BENCH, $sformatf("the take of %s was not seen at dac_data", what));
+    end
+  endtask
+
+  // STATUS.UPDATES, STATUS.VOIDS and VOID_CAUSE, with a check of the rest against the model.
+  task automatic read_counts(output int updates, output int voids, output int cause);
+    logic [31:0] status;
+    logic [31:0] value;
+    check_status();
+    reg_read(REG_STATUS, status);
+    reg_read(REG_VOID_CAUSE, value);
+    updates = int'(status[23:16]);
+    voids = int'(status[31:24]);
+    cause = int'(value);
+  endtask
+
+  task automatic expect_counts(string what, int updates, int voids, int cause);
+    int seen_updates;
+    int seen_voids;
+    int seen_cause;
+    read_counts(seen_updates, seen_voids, seen_cause);
+    if (seen_updates != (updates & 255) || seen_voids != (voids & 255) || seen_cause != cause) begin
+      fail(CHECK_REGISTER, $sformatf("%s: UPDATES %0d, VOIDS %0d, VOID_CAUSE %h, expected %0d, %0d, %h", what, seen_updates,
+                                     seen_voids, seen_cause, updates & 255, voids & 255, cause));
+    end
+  endtask
+
+  // A CTRL frame whose first byte goes out in ring cycle first_byte.
+  task automatic ctrl_at(longint first_byte, int value);
+    if (ring_cycle >= first_byte - 2) begin
+      fail(CHECK_BENCH, $sformatf("ring cycle %0d already passed", first_byte));
+    end
+    while (ring_cycle < first_byte - 2) begin
+      @(posedge ring_clk);
+    end
+    cfg_write(REG_CTRL, value);
+  endtask
+
+  // Ring cycles after which the ring edges meet the core edges at the same phase again, 909 at 909 ps and 1 at 800 ps.
+  // A real converts to an integer rounded to the nearest.
+  function automatic int phase_ring_cycles();
+    longint core_ps;
+    longint ring_ps;
+    core_ps = longint'(clk_period_ns * 1000.0);
+    ring_ps = longint'(RING_PERIOD_NS * 1000.0);
+    for (int n = 1; n <= 4000; n++) begin
+      if ((longint'(n) * ring_ps) % core_ps == 0) begin
+        return n;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Polls COEF_CMD after a command until BUSY falls, and returns the number of reads.
+  task automatic command_reads(input int command, input int index, output int reads, output logic [31:0] status);
+    bit refused;
+    reg_write(REG_COEF_INDEX, 32'(index), refused);
+    frame_action = ACTION_COEF;
+    reg_write(REG_COEF_CMD, 32'(command), refused);
+    if (refused) begin
+      fail(CHECK_REGISTER, $sformatf("command %0d refused", command));
+    end
+    status = 32'h1;
+    reads = 0;
+    while (reads < POLLS && status[0]) begin
+      reg_read(REG_COEF_CMD, status);
+      reads = reads + 1;
+    end
+    coef_busy_hi = cycle;
+  endtask
+
+  // RUN: SET-CHANGE TIMING
+  // Changes of seq_set while a sequence runs, undone before it ends or kept, and a ring command while seq_set
+  // changes in every cycle or every seventh.
+  task automatic run_set_change_timing();
+    longint t;
+    int mark;
+    int first;
+    int second;
+    int reads;
+    int reference;
+    int periods [2] = '{1, 7};
+    bit alternating;
+    logic [31:0] status;
+    logic [255:0] word;
+
+    start_run();
+    tx_style = DATA_SIGNAL;
+    load_sets(29, 14, 0);
+    configure(700, 20, 100, 9, 14);
+    seq_set_request = 40;
+    set_ctrl(1);
+    wait_load();
+
+    // seq_set back at the new index when the first sequence ends, so no second sequence
+    for (int change = 1; change <= 7; change++) begin
+      first = (active.index == 40) ? 41 : 40;
+      core_wait(20);
+      mark = swap_cycles.size();
+      t = cycle + 3;
+      core_at(t);
+      seq_set_request = first;
+      core_at(t + change);
+      seq_set_request = 42;
+      core_at(t + 8);
+      seq_set_request = first;
+      core_wait(40);
+      expect_swaps($sformatf("seq_set %0d in cycle t, 42 from t+%0d to t+7, %0d from t+8", first, change, first),
+                   mark, t, {t + 8}, {first});
+    end
+
+    // a change kept while the first sequence runs, or made after it
+    for (int delay = 1; delay <= 10; delay++) begin
+      seq_set_request = 39;
+      wait_load();
+      core_wait(20);
+      mark = swap_cycles.size();
+      t = cycle + 3;
+      core_at(t);
+      seq_set_request = 40;
+      core_at(t + delay);
+      seq_set_request = 42;
+      core_wait(40);
+      second = (delay > 8) ? delay : 8;
+      expect_swaps($sformatf("seq_set 40 in cycle t and 42 from t+%0d", delay), mark, t, {t + 8, t + second + 8}, {40, 42});
+    end
+
+    // a read command while seq_set keeps changing, against the same read with seq_set steady
+    seq_set_request = 30;
+    wait_load();
+    core_wait(50);
+    command_reads(1, 35, reference, status);
+    if (status[0] || !status[1] || status[2]) begin
+      fail(CHECK_REGISTER, $sformatf("COEF_CMD reads %h after a read command with seq_set steady", status));
+    end
+    foreach (periods[i]) begin
+      mark = swap_cycles.size();
+      alternating = 1'b1;
+      fork
+        begin
+          while (alternating) begin
+            seq_set_request = (seq_set_request == 30) ? 31 : 30;
+            core_wait(periods[i]);
+          end
+        end
+        begin
+          core_wait(100);
+          command_reads(1, 35, reads, status);
+          core_wait(100);
+          alternating = 1'b0;
+        end
+      join
+      seq_set_request = 30;
+      wait_load();
+      wait_load();
+      if (swap_cycles.size() - mark < 8) begin
+        fail(CHECK_BENCH, $sformatf("only %0d set changes while seq_set changed every %0d cycles", swap_cycles.size() - mark,
+                                    periods[i]));
+      end
+      $display("set change timing run: DONE after %0d COEF_CMD reads with seq_set changing every %0d cycles, %0d with it steady",
+               reads, periods[i], reference);
+      if (status[0] || !status[1] || status[2] || reads > reference + 1) begin
+        fail(CHECK_REGISTER, $sformatf("COEF_CMD reads %h after %0d reads of a read command while seq_set changes every %0d cycles, %s",
+                                       status, reads, periods[i], $sformatf("DONE expected by read %0d", reference + 1)));
+      end
+      for (int w = 0; w < 8; w++) begin
+        reg_read(REG_COEF_WORD0 + 8'(4 * w), word[32*w +: 32]);
+      end
+      if (!ram.check(35, word, set_mask(taps))) begin
+        fail(CHECK_COEF, $sformatf("set 35 reads %h, expected %h", word, ram.word[35]));
+      end
+    end
+
+    check_sets(29, 14);
+    check_status();
+  endtask
+
+  // RUN: CORRECTION OFF DURING A CAPTURE
+  // CTRL 2 or 0 taken while a segment captures, then CTRL 3 again, whose first segment starts two cycles after the
+  // take with an uncorrected first sample. Each round starts from a core reset, so that a miss stays in its round.
+  task automatic run_capture_correction();
+    longint s;
+    longint take;
+    int offsets [3] = '{20, 100, 180};
+    int values [3] = '{2, 2, 0};
+    int updates;
+    int voids;
+    int cause;
+    int mark;
+    int normal;
+
+    start_run();
+    tx_style = DATA_SIGNAL;
+    load_sets(0, 2, 0);
+    configure(0, 0, 0, 33, 12);
+    seq_set_request = 0;
+    set_ctrl(1);
+    wait_load();
+
+    foreach (offsets[i]) begin
+      core_reset_pulse(CORE_RESET_LONG);
+      wait_load();
+      wait_quiet();
+      read_counts(updates, voids, cause);
+
+      // correction off in the capture of a segment, after the segments since CTRL 3
+      mark = start_cycles.size();
+      set_ctrl(3);
+      wait_start(s);
+      normal = start_cycles.size() - 1 - mark;
+      core_at(s + offsets[i]);
+      take = last_take;
+      cfg_write(REG_CTRL, values[i]);
+      wait_take(take, CONFIG_BOUND, $sformatf("CTRL %0d", values[i]));
+      take = last_take;
+      note($sformatf("CTRL %0d taken on edge %0d, segment started in cycle %0d", values[i], take, s));
+      if (take < s || take > s + SEGMENT_WORDS - 2) begin
+        fail(CHECK_BENCH, $sformatf("CTRL %0d taken on edge %0d, outside the capture from cycle %0d", values[i], take, s));
+      end
+      wait_config();
+      wait_quiet();
+      expect_counts($sformatf("CTRL %0d taken %0d cycles after a segment start, starts before it since CTRL 3: %0d",
+                              values[i], take - s, normal), updates + normal, voids + 1, CAUSE_TX_GAP);
+      updates = updates + normal;
+
+      // correction on again: the first segment starts at t+2 and is void
+      if (values[i] != 0) begin
+        mark = start_cycles.size();
+        cfg_write(REG_CTRL, 3);
+        wait_take(take, CONFIG_BOUND, "CTRL 3");
+        take = last_take;
+        for (int k = 0; k < 2 * WINDOW_CYCLES && start_cycles.size() < mark + 2; k++) begin
+          @(posedge clk);
+        end
+        if (start_cycles.size() < mark + 2) begin
+          fail(CHECK_SEQUENCE, "fewer than two segment starts after CTRL 3");
+        end else if (start_cycles[mark] != take + 2) begin
+          fail(CHECK_SEQUENCE, $sformatf("first segment start after CTRL 3 was taken on edge t in cycle t+%0d, expected t+2",
+                                         start_cycles[mark] - take));
+        end
+        set_ctrl(1);
+        wait_quiet();
+        expect_counts($sformatf("a segment start two cycles after CORRECT_EN was taken, starts after it: %0d",
+                                start_cycles.size() - mark - 1),
+                      updates + start_cycles.size() - mark - 1, voids + 2, CAUSE_TX_GAP);
+      end
+    end
+    check_sets(0, 2);
+  endtask
+
+  // RUN: TAKE OF CORRECT_EN BY THE SEQUENCER
+  // CTRL 1 over CTRL 0 with seq_set changed, also as the first load after a core reset, and CTRL 2 over CTRL 1 with
+  // every other start condition met. The zero set after a core reset hides the take, so that CTRL frame goes out at
+  // the phase of a frame whose take was measured.
+  task automatic run_correction_switch();
+    longint take;
+    longint measured;
+    longint first_byte;
+    longint later_byte;
+    longint predicted;
+    int phase;
+    int mark;
+    int next;
+    logic [31:0] status;
+
+    start_run();
+    tx_style = DATA_SIGNAL;
+    load_sets(0, 5, 0);
+    configure(0, 0, 0, 33, 12);
+    seq_set_request = 3;
+    set_ctrl(1);
+    wait_load();
+    core_wait(300);
+
+    // CTRL 1 over CTRL 0 after a change of seq_set
+    for (int round = 0; round < 6; round++) begin
+      next = (active.index == 3) ? 4 : 3;
+      set_ctrl(0);
+      core_wait(20);
+      mark = swap_cycles.size();
+      seq_set_request = next;
+      core_wait(random.range(20, 60));
+      take = last_take;
+      set_ctrl(1);
+      wait_load();
+      if (last_take == take) begin
+        fail(CHECK_BENCH, "the take of CTRL 1 was not seen at dac_data");
+      end
+      expect_swaps($sformatf("seq_set %0d with CTRL 0, CTRL 1 taken on edge t", next), mark, last_take,
+                   {last_take + SET_CHANGE_CYCLES}, {next});
+    end
+
+    // the take of a CTRL 1 frame with the set of seq_set active, measured
+    set_ctrl(0);
+    first_byte = ring_cycle + 4;
+    take = last_take;
+    ctrl_at(first_byte, 1);
+    wait_take(take, CONFIG_BOUND, "the measured CTRL 1");
+    measured = last_take;
+    wait_config();
+    set_ctrl(0);
+
+    // the same frame at the same phase after a core reset, which leaves the store unloaded
+    core_reset_pulse(CORE_RESET_LONG);
+    status = '0;
+    for (int i = 0; i < POLLS && !status[0]; i++) begin
+      reg_read(REG_STATUS, status);
+    end
+    wait_config();
+    phase = phase_ring_cycles();
+    if (phase == 0) begin
+      fail(CHECK_BENCH, $sformatf("the ring and core clocks never line up at a clk period of %0.4f ns", clk_period_ns));
+    end else begin
+      later_byte = first_byte + phase * ((ring_cycle + 8 - first_byte + phase - 1) / phase);
+      predicted = measured + (later_byte - first_byte) * longint'(RING_PERIOD_NS * 1000.0) / longint'(clk_period_ns * 1000.0);
+      mark = swap_cycles.size();
+      ctrl_at(later_byte, 1);
+      wait_load();
+      expect_swaps($sformatf("the first load after a core reset, CTRL 1 taken on edge t as measured %0d ring cycles earlier",
+                             later_byte - first_byte), mark, predicted, {predicted + SET_CHANGE_CYCLES}, {next});
+      $display("correction switch run: CTRL 1 measured on edge %0d, the same frame %0d ring cycles later due on edge %0d",
+               measured, later_byte - first_byte, predicted);
+    end
+
+    // CTRL 2 over CTRL 1, each round from a core reset so that a start stays in its round
+    for (int round = 0; round < 10; round++) begin
+      core_reset_pulse(CORE_RESET_LONG);
+      wait_load();
+      core_wait(random.range(100, 140));
+      mark = start_cycles.size();
+      take = last_take;
+      cfg_write(REG_CTRL, 2);
+      wait_take(take, CONFIG_BOUND, "CTRL 2");
+      wait_config();
+      core_wait(50);
+      if (start_cycles.size() != mark) begin
+        fail(CHECK_SEQUENCE, $sformatf("segment start in cycle t+%0d after CTRL 2 was taken over CTRL 1 on edge t",
+                                       start_cycles[mark] - last_take));
+      end
+      set_ctrl(1);
+    end
+    check_sets(0, 5);
+    check_status();
+  endtask
+
+  // RUN: RELOAD WITH CORRECTION OFF
+  // A reload with CTRL 0 over an adapted set, then CTRL 1 with seq_set unchanged. Each round starts from a core reset.
+  task automatic run_reload_correction_off();
+    longint take;
+    longint no_cycles [$];
+    int no_sets [$];
+    int mark;
+    int swaps;
+
+    start_run();
+    tx_style = DATA_SIGNAL;
+    load_sets(28, 3, 0);
+    configure(0, 20, 100, 9, 12);
+    seq_set_request = 29;
+    set_ctrl(1);
+    wait_load();
+
+    for (int round = 0; round < 2; round++) begin
+      core_reset_pulse(CORE_RESET_LONG);
+      wait_load();
+      swaps = count_swaps;
+      set_ctrl(3);
+      wait_starts(3 + round);
+      set_ctrl(1);
+      wait_quiet();
+      if (count_swaps == swaps) begin
+        fail(CHECK_BENCH, "no update reached the active set before the reload");
+      end
+
+      set_ctrl(0);
+      mark = swap_cycles.size();
+      reload();
+      core_wait(500);
+      take = last_take;
+      set_ctrl(1);
+      wait_take(take, CONFIG_BOUND, "CTRL 1");
+      core_wait(400);
+      expect_swaps("a reload taken with CORRECT_EN 0, then CTRL 1 taken on edge t with seq_set at the active index", mark,
+                   last_take, no_cycles, no_sets);
+      wait_quiet();
+      check_status();
+      check_set(29);
+    end
+
+    // with correction on, the reload loads the stored set
+    reload();
+    check_set(29);
+    check_status();
+  endtask
+
   // SATURATION
   // Set 0 holds a(p,0) = 511 and no other tap, so each lane is corrected by its own sample alone: a full-scale
   // sample is clamped, and DATA_QUIET samples never are.
@@ -3894,6 +4340,10 @@ module nukus_dpc_tb;
       "config":           run_config();
       "ring_node":        run_ring_node();
       "random":           run_random();
+      "set_change_timing":     run_set_change_timing();
+      "capture_correction":    run_capture_correction();
+      "correction_switch":     run_correction_switch();
+      "reload_correction_off": run_reload_correction_off();
       "sat_lanes":        begin start_run(); run_sat_lanes(); end
       "sat_limits":       begin start_run(); run_sat_limits(); end
       "sat_gaps":         begin start_run(); run_sat_gaps(); end
