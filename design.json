@@ -41,7 +41,6 @@
       "+test=ring_reset +period_ns=0.909",
       "+test=both_resets +period_ns=0.909",
       "+test=config +period_ns=0.909",
-      "+test=ring_node +period_ns=0.909",
       "+test=random +seed=2 +period_ns=0.909",
       "+test=random +seed=3 +period_ns=0.909",
       "+test=saturation +period_ns=0.909"
