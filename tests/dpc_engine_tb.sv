@@ -67,6 +67,7 @@ module dpc_engine_tb;
     .clk          (clk),
     .rst          (rst),
     .test_en      (1'b0),
+    .correct_en   (1'b1),
     .tx_data      ('0),
     .tx_valid     (1'b0),
     .fb_data      ('0),
