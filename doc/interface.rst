@@ -178,7 +178,9 @@ Configuration written mid-segment         Segments in flight keep the ``OFFSET``
                                           ``FB_DELAY``, ``STEP``, index and gain that they
                                           latched at their start. ``CTRL`` and ``INTERVAL``
                                           act from the cycle the core takes them: clearing
-                                          ``ADAPT_EN`` stops new segments only.
+                                          ``ADAPT_EN`` stops new segments only, and
+                                          ``CORRECT_EN`` at 0 during a capture voids that
+                                          segment (``VOID_CAUSE.TX_GAP``).
 Ring command while the core is in         Refused: REFUSED in the frame and in ``COEF_CMD``.
 reset                                     Configuration writes are kept and sent later.
 Ring frame during a ring reset            Ignored, and nothing is forwarded.

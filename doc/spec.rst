@@ -227,7 +227,11 @@ The transmit samples presented in cycles s to s+255 are written to
 ``u_tx_ram[b]``, cycle s+w as word w (lane i in bits 16i+15 to 16i). A cycle
 in that range with ``tx_valid`` low, or with ``CTRL.CORRECT_EN`` 0 in the
 core, voids the segment (``VOID_CAUSE.TX_GAP``), because its samples did not
-all pass through the active set.
+all pass through the active set. For the same reason a segment is void when
+``CORRECT_EN`` is 0 in the core in cycle s-2: the filter applies
+``CORRECT_EN`` from the third cycle after the core takes it (*Latency and
+throughput*), so the first sample of a segment that starts two cycles after
+the core takes ``CORRECT_EN`` set passes uncorrected.
 
 Loopback window
 ~~~~~~~~~~~~~~~
