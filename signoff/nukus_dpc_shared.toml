@@ -99,6 +99,12 @@ input_ns = [0.0, 0.455]
 name = "scan_out*"
 output_ns = [0.0, 0.41]
 
+# scan_en takes the same input budget in shift mode, where it is timed.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4f_ASAP7_75t_L"
