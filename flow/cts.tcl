@@ -314,9 +314,35 @@ if {$mean_arrival_target ne "" && abs($mean_arrival - $mean_arrival_target) > $m
     $mean_arrival $mean_arrival_allowance $mean_arrival_target]
 }
 
+# SCAN ENABLE BUFFER
+# buffer_ports passes over scan_en, which the flow's constraints hold low, but the port switches in
+# shift mode and needs a buffer of its own like every other input. It gets one here rather than in the
+# repair stage, which leaves the placement up to the tree as it was.
+insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [[$block findBTerm $scan_enable] getNet] \
+  -buffer_name scan_en_input -net_name scan_en_input
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT MODE HOLD
+# The flow's constraints hold scan_en low, so nothing in them times its net to the SE pins of the scan
+# flops and clock gates. Hold is repaired once more under the shift constraints, read over the flow's
+# own, which are then read back. The case value goes first, since reading a file only adds to what is
+# set.
+unset_case_analysis [get_ports $scan_enable]
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "shift mode: hold %.1f ps before repair" [sta::worst_slack -min]]
+repair_timing -hold -hold_margin $hold_margin
+puts [format "shift mode: hold %.1f ps after repair" [sta::worst_slack -min]]
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PLACEMENT
 detailed_placement
 check_placement -verbose
 global_connect
