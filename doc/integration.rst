@@ -157,8 +157,17 @@ Scan
 ----
 
 Scan shifts at 100 MHz on both clocks with ``scan_en`` high, which also opens
-every clock gate. The top holds ``scan_en`` low in functional mode; the
-functional model has no arc on it, and the shift constraints time it.
+every clock gate. The top holds ``scan_en`` low in functional mode, and the
+functional model has no arc on it.
+
+In shift mode ``scan_en`` has the budget of ``scan_in`` against both clocks,
+455 ps at most and 0 at least from the mean clock arrival, and the shift
+constraints time its net to the SE pins of the scan flops and clock gates.
+Hold is checked against the clock of each flop or gate. In place of setup,
+every path from the pin must arrive within one shift period of the edge that
+launched it, because the flops of the other clock see the same input as a
+crossing. ``sdc/nukus_dpc_shift.sdc`` carries both, so the top can time the
+path from its own driver to the pin.
 
 ========  ==========================  ============  ======  =========
 Chains    Ports                       Clock         Flops   Output
