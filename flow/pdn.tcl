@@ -20,18 +20,21 @@ proc centred {span pitch width spacing} {
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6, and a mesh on M7 to M9 whose M9 straps are the
-# block's supply pins.
+# block's supply pins. The via stack from a rail to an M5 strap is one row of cuts as wide as the
+# strap, and its cuts of 12 to 17 ohms made most of the drop at the lane band's straps, so the M5
+# straps are 0.216 um wide for twice the cuts of 0.12 um. The M5 set may be moved off its centred
+# place by the level's strap_shift.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer width spacing pitch span} [list \
-    M5 0.12 0.072 $strap_pitch $core_width \
-    M6 0.288 0.096 $m6_pitch $core_height \
-    M7 0.544 0.192 $mesh_pitch $core_width \
-    M8 $supply_strap_width 1.0 $m8_pitch $core_height \
-    M9 $supply_strap_width 1.0 $supply_pin_pitch $core_width] {
+foreach {layer width spacing pitch span shift} [list \
+    M5 $strap_width 0.072 $strap_pitch $core_width $strap_shift \
+    M6 0.288 0.096 $m6_pitch $core_height 0 \
+    M7 0.544 0.192 $mesh_pitch $core_width 0 \
+    M8 $supply_strap_width 1.0 $m8_pitch $core_height 0 \
+    M9 $supply_strap_width 1.0 $supply_pin_pitch $core_width 0] {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
-    -offset [centred $span $pitch $width $spacing]
+    -offset [expr {[centred $span $pitch $width $spacing] + $shift}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -45,6 +45,8 @@ set tap_distance 25
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54
+set strap_width 0.216                 ;# M5
+set strap_shift 0
 # A row that ends beside a macro halo with no M5 strap of a supply within the reach is fed from one
 # side. Such a row end gets a strap pair of its own, the inset in from the end (run record R34).
 set row_end_reach 1.5

@@ -35,6 +35,11 @@ set m8_pitch 5.4
 set supply_pin_pitch 5.4             ;# M9
 set supply_strap_width 1.6           ;# M8 and M9, 1.0 um apart
 
+# Centred, the band's M5 straps stood on the register walls of stage 1, where the most wires cross the
+# band, and their via stacks took about 3 of the 17 horizontal tracks of each gcell edge there. Moved a
+# quarter of the pitch west, they stand beside the walls.
+set strap_shift -2.7
+
 # CLOCK TREE
 # The top balances to the derivative's own mean clk arrival, so the tree has no aim.
 set mean_arrival_target {}
