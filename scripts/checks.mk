@@ -162,7 +162,7 @@ congestion-final-bad: $(call stage_db,cts) flow/congestion_final.tcl
 SUPPLY_V := 0.7
 DROP_SITES_COUNT := 20
 DROP_SIGNOFF ?= $(SIGNOFF_OUT)
-drop_sites = python3 scripts/drop_sites.py --def $(1) --ir $(2) --supply $(SUPPLY_V) --count $(3) --out $(4)
+drop_sites = python3 scripts/drop_sites.py --def $(1) --ir $(2) --supply $(SUPPLY_V) --count $(3) --macros $(subst $(eval) ,$(comma),$(MACROS)) --out $(4)
 
 drop-sites: $(CHECK_LAYOUT)
 	@mkdir -p $(OWN_CHECKS)

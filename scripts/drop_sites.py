@@ -5,10 +5,12 @@ outputs, and whether each stands on a stretch of rail fed by an M5 strap on one 
 A cell's supply pin lies on a rail at a row edge. The rail runs as far as the rows on either side of
 that edge run without a break, and it is fed where the net's M5 straps cross it. A cell with a strap
 of its net on both sides, over that stretch of rail, is fed from both sides; a cell between the last
-strap and the row end is fed from one side. The check fails if any of the N worst instances on either
-supply is fed from one side, and also if a file is missing or a line can't be read.
+strap and the row end is fed from one side. An SRAM among the N worst stands on no rail: its own grid
+feeds it, and it is listed but not judged. The check fails if any of the N worst cells on either
+supply is fed from one side, and also if a file is missing, a line can't be read, or an instance
+other than an SRAM lies on no rail.
 
-    drop_sites.py --def ROUTED.def --ir SIGNOFF/ir --supply 0.7 [--count 20] [--out REPORT]
+    drop_sites.py --def ROUTED.def --ir SIGNOFF/ir --supply 0.7 [--count 20] [--macros M1,M2] [--out REPORT]
 """
 import argparse
 import csv
@@ -52,6 +54,12 @@ def read_def(path):
     end = text.find('\nEND SPECIALNETS')
     if start < 0 or end < 0:
         raise Unreadable(f'{path}: no SPECIALNETS section')
+    masters = {}
+    start_components = text.find('\nCOMPONENTS')
+    end_components = text.find('\nEND COMPONENTS')
+    if start_components >= 0 and end_components > start_components:
+        for match in re.finditer(r'^\s*- (\S+) (\S+)', text[start_components:end_components], re.M):
+            masters[match.group(1).replace('\\', '')] = match.group(2)
     straps = {}
     for block in re.split(r'\n\s*- ', text[start:end])[1:]:
         net = block.split()[0]
@@ -64,7 +72,7 @@ def read_def(path):
             if x1 != x0:
                 continue
             straps.setdefault(net, []).append((int(x0), min(int(y0), int(y1)), max(int(y0), int(y1))))
-    return dbu, rows, height, straps
+    return dbu, rows, height, straps, masters
 
 
 def rail_stretch(rows, height, x, y, dbu):
@@ -119,12 +127,14 @@ def main():
     parser.add_argument('--ir', required=True, help='the sign-off run\'s ir folder')
     parser.add_argument('--supply', type=float, required=True, help='nominal supply in volts')
     parser.add_argument('--count', type=int, default=20)
+    parser.add_argument('--macros', default='', help='masters of the SRAMs, comma-separated')
     parser.add_argument('--out')
     args = parser.parse_args()
     lines = []
     failures = 0
     try:
-        dbu, rows, height, straps = read_def(args.layout)
+        dbu, rows, height, straps, masters = read_def(args.layout)
+        sram_masters = {name for name in args.macros.split(',') if name}
         for net in ('VDD', 'VSS'):
             if not straps.get(net):
                 raise Unreadable(f'{args.layout}: no M5 strap of {net}')
@@ -132,6 +142,10 @@ def main():
             lines.append(f'{net}: the {args.count} worst instances, {args.ir}/{net}.voltage.csv')
             for name, (drop, x, y) in worst_instances(f'{args.ir}/{net}.voltage.csv', net, args.supply, args.count):
                 xu, yu = round(x * dbu), round(y * dbu)
+                if masters.get(name) in sram_masters:
+                    lines.append(f'  {drop * 1000:6.2f} mV {drop / args.supply * 100:6.3f}%  {name} ({x:.2f}, {y:.2f}), '
+                                 f'an SRAM, fed by its own grid: not judged')
+                    continue
                 stretch = rail_stretch(rows, height, xu, yu, dbu)
                 if stretch is None:
                     raise Unreadable(f'{name} at ({x}, {y}) lies on no rail of the rows')
