@@ -115,12 +115,6 @@ set_propagated_clock [all_clocks]
 settings
 lassign $::env(CLOCK_SESSION) mode corner
 
-# The timer passes no rising edge through a clock gate whose SE is held at 1, which leaves every
-# gated register without a clock in shift mode. The case analysis on the scan enable is lifted for
-# these figures; the gates' clock arcs do not depend on SE, so the delays are those of the mode.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 read_spef $spef
 puts "slew_limits $slew_limits"
 
