@@ -598,7 +598,9 @@ Every flop except the first stages of the synchronizers is replaced by a scan
 flop (ASAP7 ``SDFH``, which has only an inverted output, so chains invert)
 after the floorplan. Chains are stitched by location after global placement,
 one clock domain per chain and at most 400 flops each. ``scan_en`` selects
-shift. In shift mode both clocks run at 10 ns.
+shift. In shift mode both clocks run at 10 ns, and ``scan_en`` has the scan
+inputs' budget of 455 ps against both, so the shift constraints time its net
+to the SE pin of every scan flop and clock gate.
 
 Every register group with an enable is clocked through ``dpc_clock_gate``, an
 ASAP7 ICG cell whose test enable is ``scan_en``, so every flop shifts in
@@ -759,6 +761,16 @@ of 10.8 um, which costs no signal track and doubles the joints between the M7
 mesh and the M9 straps: 1.448% with an overflow of 92 tracks (run record
 R27). The rest of the grid is 1.3's: M5 straps at 10.8 um, M6 at 5.4 um, M7
 at 10.8 um and the M9 supply straps at 5.4 um, 1.6 um wide on M8 and M9.
+
+Since version 2.3 the M5 straps of both levels are 0.216 um wide, in place
+of 0.12 um. The via stack from each rail to a strap is one row of cuts as
+wide as the strap, and at 0.12 um its cuts held about 20 ohms, so that the
+drop at the lane band's straps was already over half of the worst. The
+wider stack has twice the cuts and the same height on M4. The derivative's
+M5 set also stands 2.7 um, a quarter of the pitch, west of its centred
+place. Centred, its straps fall on stage 1's register walls, where the most
+wires cross the band, and the stacks take about 3 of the 17 horizontal
+tracks of a gcell edge there (run record R37).
 
 Since version 2.2, at both levels, every row that ends beside an SRAM halo
 with no M5 strap of each supply within 1.5 um of its end gets a strap pair
@@ -936,6 +948,42 @@ sign-off. With 54% starting utilization the frozen netlist gives a die of
 (17,815 um2). This outline is now fixed. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, given in its
 commit.
+
+Version 2.3 changes the RTL of 2.2 in the sequencer, the capture unit and
+the ring node (commit 3c85d4c), and both levels are laid out again from
+synthesis. The RTL of 2.3 is frozen at that commit. Each change has its
+reason from a case of the bench that fails on the RTL of 2.2, at 800 and
+909 ps and at T = 4 and 2:
+
+* A change of ``seq_set`` while a sequence ran started the second sequence
+  in the cycle in which the first set became active, from ``seq_set`` of the
+  cycle before. With 41 presented in cycle t, 42 from t+3 to t+7 and 41 from
+  t+8, sets swapped in at t+8, t+15 and t+22 instead of once at t+8, and a
+  change kept from t+3 made the second set active at t+15 instead of t+16.
+  While ``seq_set`` alternated, such sequences left a waiting ring command
+  no cycle, and a ``COEF_CMD`` read stayed busy (run ``set_change_timing``).
+  The sequencer now starts no sequence in the first cycle of a new set
+  (``settle_q``).
+* The sequencer used ``CORRECT_EN`` one cycle after the core took it. A
+  segment started in cycle t+2 after ``CTRL`` 2 was taken over 1 on the edge
+  that ends cycle t, and a load taken with ``CORRECT_EN`` was active at t+9,
+  after a core reset too (run ``correction_switch``).
+* ``CORRECT_EN`` at 0 during a capture did not void the segment, and its
+  update, formed from output that had no correction, reached the shadow
+  (run ``capture_correction``). The capture unit now marks the gap from the
+  core's ``CORRECT_EN`` of the cycle and of two cycles before
+  (``correct_q`` to ``correct_d2_q``).
+* A reload taken with ``CORRECT_EN`` 0 ran once correction came back, and
+  loaded the stored set over the adapted one (run ``reload_correction_off``).
+* A frame cut after its header left with the header unchanged, and a
+  ``STATUS`` read in the ring cycle in which the core-ready flag fell mixed
+  ``CORE_READY`` 0 with the old fields (run ``ring_node``).
+
+Ports, register map and fields, latency, throughput, outlines and pins are
+those of 2.2. The changes add four registers, each a scan flop stitched like
+the others. In the same relayout the shift constraints time ``scan_en``
+(section Scan and clock gating), and the M5 straps of both levels are
+0.216 um wide (section Floorplan of the compact derivative).
 
 Version 1.3 is laid out again from RTL with two RTL changes, each with its
 reason from the timing of the 1.2 layout at 800 ps (run R19): the filter
