@@ -50,7 +50,7 @@ proc m5_straps {net} {
 # The pairs are drawn as the core's M5 straps are (flow/pdn.tcl), and run 0.1 um past the outer
 # rails, so that the vias onto those rails fit.
 set m5 [$tech findLayer M5]
-set width [expr {round(0.12 * $dbu)}]
+set width [expr {round($strap_width * $dbu)}]
 set spacing [expr {round(0.072 * $dbu)}]
 set reach [expr {round($row_end_reach * $dbu)}]
 set inset [expr {round($row_end_inset * $dbu)}]
