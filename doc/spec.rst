@@ -766,7 +766,8 @@ Since version 2.3 the M5 straps of both levels are 0.216 um wide, in place
 of 0.12 um. The via stack from each rail to a strap is one row of cuts as
 wide as the strap, and at 0.12 um its cuts held about 20 ohms, so that the
 drop at the lane band's straps was already over half of the worst. The
-wider stack has twice the cuts and the same height on M4. The derivative's
+wider stack has twice the cuts and the same height on M4, and the row-end
+pairs below are as wide, so that they take the same stack. The derivative's
 M5 set also stands 2.7 um, a quarter of the pitch, west of its centred
 place. Centred, its straps fall on stage 1's register walls, where the most
 wires cross the band, and the stacks take about 3 of the 17 horizontal

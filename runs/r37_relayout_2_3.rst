@@ -95,8 +95,12 @@ Reading the layer adjustment into the placer's own routing estimate gave
 
 Commit 1688f5d takes the wider straps at both levels and the shift west at
 the derivative, the last row, whose drop and overflow both have more margin
-than the shift east. The release run R38 rebuilt both layouts from that
-tree.
+than the shift east. Its release run failed the sign-off's drc at the
+row-end pairs (run record R38). With the pairs as wide as the core's straps
+(commit f3c3e53) the layouts of both levels change from the tree stage on,
+and gave 81 and 92 tracks and a drop of 1.088% and 1.161%, with the drc
+passing on the same windows. The release run R39 rebuilt both layouts from
+that commit.
 
 Unchecked
 ---------
