@@ -276,8 +276,8 @@ period-probe:
 
 # Layout pictures: each level's final layout with its cells coloured by unit, drawn from the DEF
 # and committed with this rule.
-LAYOUT_PICTURE_nukus_dpc := doc/layout.png
-LAYOUT_PICTURE_nukus_dpc_compact := doc/layout_compact.png
+LAYOUT_PICTURE_nukus_dpc := doc/layout_2_3.png
+LAYOUT_PICTURE_nukus_dpc_compact := doc/layout_compact_2_3.png
 $(LAYOUT_PICTURE_$(LEVEL)): $(ROUTED_DEF) flow/layout_picture.py scripts/unit_map.py
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py > $(BUILD)/logs/layout_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
