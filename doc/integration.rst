@@ -5,15 +5,15 @@ Nukus-DPC integration notes
 1.25 GHz. These notes give chip integration what it needs beyond the views:
 where the pins are, what the top must balance and drive, the resets, scan,
 the supplies and the routing keep-outs. Figures name the run that measured
-them. Run R35 is the release run of version 2.2, which lays out 1.3 and the
-compact derivative again with strap pairs at the row ends beside the SRAMs
-and a tighter screen on the SRAM clocks; run R25, on commit e47e627, was the
+them. Run R39 is the release run of version 2.3, which mends the sequencer,
+the capture unit and the ring node, times ``scan_en`` in shift mode, and
+lays out 1.3 and the compact derivative again; run R25, on commit e47e627, was the
 release run of version 1.3, the 1.25 GHz grade of version 1.2. Version 1.3 has the function of 1.1 and the
 SRAM clock gates of 1.2, and is closed at 800 ps. It is laid out again from
 RTL with the outline, pins, supplies and port budgets of 1.1, and its LEF is
 a drop-in for the 1.1 LEF, so a top built for 1.1 or 1.2 takes the 1.3 views
-in place. Timed at 909 ps, the 2.2 layout of 1.3 has +153.0 ps of setup
-slack at SS (``make period-probe`` on the layout of R35), so the same views also serve the 1.1 GHz grade. The 1.0, 1.1 and
+in place. Timed at 909 ps, the 2.3 layout of 1.3 has +149.6 ps of setup
+slack at SS (``make period-probe`` on the layout of R39), so the same views also serve the 1.1 GHz grade. The 1.0, 1.1 and
 1.2 views are rebuilt from the commit that the README's table of releases
 names.
 
@@ -54,8 +54,8 @@ View                          Content
 ``make load-check`` reads the views as the top will, and ``make signoff``
 runs it (section Load check). ``make lef-drop-in`` compares the LEF with the
 1.1 LEF, kept in ``tools/reference/``: the outline, and every pin's name,
-order, direction, use, layer and rectangles must be the same. In runs R25
-and R35 they were.
+order, direction, use, layer and rectangles must be the same. In runs R25,
+R35 and R39 they were.
 
 Pins
 ----
@@ -109,12 +109,11 @@ Clocks
 
 The top balances ``clk`` at its port registers to our mean arrival at the
 block's registers: 182.5 ps at SS and 111.9 ps at FF, from the clock pin, as
-measured on 1.0 (run R07) and kept by 1.1. Version 1.3 arrives at 181.0 ps
-at SS (insertion delay up to 197.7 ps) and 113.2 ps at FF (run R35), within
+measured on 1.0 (run R07) and kept by 1.1. Version 1.3 arrives at 178.9 ps
+at SS (insertion delay up to 196.3 ps) and 110.4 ps at FF (run R39), within
 the 10 ps that a top balanced for 1.1 absorbs, so the top keeps its 1.1
-balance. Skew at SS is 28.9 ps, and the clock-path transition is at most
-45.6 ps at SS, against a limit of 60 ps (56.8 ps at an SRAM clock buffer
-until 2.1). A top that
+balance. Skew at SS is 20.5 ps, and the clock-path transition is at most
+44.9 ps at SS, against a limit of 60 ps. A top that
 runs at 1.25 GHz times the block's ports against an 800 ps ``clk``. The SRAM clocks are gated
 inside the block and need nothing from the top. The timing
 models hold these latencies in their arcs, so a top that times with them
@@ -174,7 +173,7 @@ Chains    Ports                       Clock         Flops   Output
 ========  ==========================  ============  ======  =========
 0 to 12   ``scan_in[i]`` to           ``clk``       331     inverted
           ``scan_out[i]``
-13        ``scan_in[13]`` to          ``clk``       319     inverted
+13        ``scan_in[13]`` to          ``clk``       323     inverted
           ``scan_out[13]``
 14        ``scan_in[14]`` to          ``ring_clk``  254     true
           ``scan_out[14]``
@@ -199,14 +198,12 @@ analysis feeds each net there.
 
 At the sustained workload the block draws 32.7 mW at 1.25 GHz and the
 typical corner, of which the five SRAMs take 19.3 mW, 15 mW of it the fixed
-figure of 3 mW a macro (run R35, release 2.2; 31.8 mW for 1.2 at 1.1 GHz).
-Its static drop is 1.23% of the supply (8.6 mV, on VDD; 1.14% on VSS)
+figure of 3 mW a macro (run R39, release 2.3; 31.8 mW for 1.2 at 1.1 GHz).
+Its static drop is 1.09% of the supply (7.6 mV, on VDD; 1.08% on VSS)
 against the limit of 2%, so the top's own drop to these feed points must
-stay within the other 0.77 points. Until 2.1 the block took 1.51% and left
-the top 0.49 points: its worst point was the clock root buffer at the end of
-a rail fed from one side (run record R31). Since 2.2 every row end beside an
-SRAM halo has a strap pair of its own, and the worst point lies among the
-lane registers between two M5 straps of the regular pitch (run record R34).
+stay within the other 0.91 points. Every row end beside an SRAM halo has a
+strap pair of its own, and the worst point lies among the lane band's clock
+leaf buffers between two M5 straps of the regular pitch.
 
 Routing over the block
 ----------------------
@@ -240,8 +237,8 @@ The model leaves the 5% derate out of the block's own clock paths, which
 reach 196 ps at SS in 1.3, and takes its wires from the layout's extraction rather
 than the sign-off's. Together these moved a port's slack by up to 20.1 ps at
 SS on the 1.0 layout, 24.4 ps on the 1.2 layout (``tx_data[58]``, run
-R18), 20.5 ps on the 1.3 layout of R25 and 21.6 ps on that of R35
-(``scan_in[12]``), against the
+R18), 20.5 ps on the 1.3 layout of R25, 21.6 ps on that of R35 and 22.7 ps
+on that of R39 (``scan_in[3]``), against the
 tolerance of 25 ps. The check's top is timed at 800 ps. The check's top balances its registers
 to the clock tree delay of the view it reads, so it cannot see a shift of
 the block's mean arrival; ``make mean-arrival`` checks that against the 1.1
@@ -256,7 +253,7 @@ Compact derivative
 
 Version 2.0 (level ``nukus_dpc_compact``) is built from the same synthesis
 as 1.3 and signed off from the same commit. Figures are those of the release
-run of 2.2, R35, which keeps 2.0's placement.
+run of 2.3, R39.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -290,11 +287,11 @@ Clocks
 ~~~~~~
 
 The top balances ``clk`` at its port registers to the derivative's own mean
-arrival: 190.8 ps at SS and 117.0 ps at FF from the clock pin (run R35; 2.0
-had 190.5 and 116.7 ps, run R30, so a top balanced for 2.0 moves by 0.3 ps).
-The window around the 1.1 figures binds 1.3 alone, and the derivative's tree
-has no aim. Insertion delay is at most 209.4 ps at SS, skew 29.9 ps, and the
-clock-path transition at most 46.4 ps at SS, against 60 ps. The timing
+arrival: 186.7 ps at SS and 114.3 ps at FF from the clock pin (run R39; 190.8 and 117.0 ps in 2.2, run
+R35, so a top balanced for 2.2 balances again). The window around the 1.1
+figures binds 1.3 alone, and the derivative's tree has no aim. Insertion
+delay is at most 208.0 ps at SS, skew 20.8 ps, and the clock-path
+transition at most 46.0 ps at SS, against 60 ps. The timing
 models hold these latencies in their arcs.
 
 Power
@@ -305,10 +302,10 @@ VSS straps at x = 4.039 + 5.4k um and 25 VDD straps at x = 6.639 + 5.4k um
 (left edges), from y = 2.15 to 110.44 um. The top must join every one of
 them at the north and south edges. Inside, the derivative's M8 straps stand
 at 5.4 um, half 1.3's pitch (specification, section Floorplan of the compact
-derivative). At the sustained workload the derivative draws 32.8 mW at
-1.25 GHz and the typical corner (run R35). Its static drop is 1.125% of the
-supply (7.9 mV, on VSS; 1.071% on VDD) against the limit of 2%, so the top's
-own drop to the feed points must stay within the other 0.87 points, where
+derivative). At the sustained workload the derivative draws 33.0 mW at
+1.25 GHz and the typical corner (run R39). Its static drop is 1.161% of the
+supply (8.1 mV, on VDD) against the limit of 2%, so the top's own
+drop to the feed points must stay within the other 0.84 points, where
 2.0 left it 0.55 (1.448% at a clock leaf buffer at the end of a rail fed
 from one side, run record R31).
 
@@ -318,6 +315,6 @@ Views and load check
 The views are those of 1.3 in kind (section Views), under
 ``build/handoff/nukus_dpc_compact/``. ``make LEVEL=nukus_dpc_compact
 load-check`` reads them with the same top at 800 ps, at SS and FF. In run
-R35 the model's port slacks agreed with the block's own sign-off within
-22.8 ps at SS (``seq_set[1]``) and 14.2 ps at FF (``seq_active_set[3]``),
-against 25 ps; in run R30, within 23.8 ps and 14.9 ps.
+R39 the model's port slacks agreed with the block's own sign-off within
+22.3 ps at SS (``seq_active_set[5]``) and 14.7 ps at FF (``scan_out[4]``), against 25 ps;
+in run R35, within 22.8 ps and 14.2 ps.

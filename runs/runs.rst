@@ -160,6 +160,28 @@ R36    598b657      CI on a clean    n/a      n/a     n/a     n/a              n
                     clone, 20
                     steps passed,
                     14 min 19 s
+R37    3c85d4c to   relayout         n/a      n/a     n/a     72 and 133 to    n/a    n/a     n/a
+       1688f5d      trials of the                             58 and 101
+                    2.3 RTL, IR                               (final
+                    1.257% and                                placement)
+                    1.448% to
+                    1.083% and
+                    1.160%
+R38    7cf48f2      release run,     n/a      n/a     n/a     n/a              648    n/a     n/a
+                    stopped at
+                    1.3's drc
+                    (M4.W.3)
+R39    f3c3e53      2.3 release      +41.1,   0       +4.0,   81 and 92        0      29,385  4,537 um2
+                    run, both        +29.3            +7.2    (final                  30,289  4,637 um2
+                    levels,                                   placement)
+                    sign-off
+                    (PASS), IR
+                    1.088% and
+                    1.161%
+R40    ad9a7a6      CI on a clean    n/a      n/a     n/a     n/a              n/a    n/a     n/a
+                    clone, 20
+                    steps passed,
+                    32 min
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -237,3 +259,12 @@ R36 is CI alone on a clean clone of 598b657 (``.ci/run`` with an empty
 environment and no HOME), with the drop-site check's broken case as its
 twentieth step: ``make ci`` took 857 s and ``.ci/run`` 14 minutes 19
 seconds, the bench under the sign-off command 856 s of them.
+R37 holds the trials of the relayout of the 2.3 RTL on the development
+builds, each level built to its final layout; its row gives the first
+layout of the RTL and the one of commit 1688f5d, 1.3 before the derivative
+(run record R37). R38 is the release run of commit 7cf48f2, stopped when
+1.3's drc failed on the row-end pairs' vias (run record R38). R39 is the
+release run of 2.3, 1.3 above the derivative, whose drop is each level's
+worse rail, VDD at both (run record R39). R40 is CI alone on a clean clone
+of ad9a7a6 (``.ci/run`` with an empty environment and no HOME), run at the
+lowest priority beside R39.
