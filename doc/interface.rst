@@ -157,7 +157,10 @@ core in the same cycle                    is free, because the synchronizers mov
                                           arrival by a cycle: a write to the new index lands
                                           either after the load (the old values are active and
                                           the index is marked written) or before it (the new
-                                          values are active).
+                                          values are active). A reload that the core takes in
+                                          the cycle in which ``seq_set`` is first presented
+                                          with a new index runs as that set change's sequence:
+                                          one load, active from t+8.
 Ring writes the active index              The RAM is written; the active set is unchanged. The
                                           next set-change sequence skips its write-back, so a
                                           reload of that index loads the new values.
@@ -166,8 +169,8 @@ write-back                                index just written back, the ring's va
 Set change while a segment captures,      Every segment that has not updated is void
 aligns or updates                         (``VOID_CAUSE.SET_CHANGE``). Its update never reaches
                                           the shadow or the new set.
-Segment start due in the first cycle of   The segment starts, because its start is decided in
-a set-change sequence                     the cycle before. A ready shadow is swapped in, the
+Segment start due in cycle t+1, for       The segment starts, because its start is decided in
+``seq_set`` presented in cycle t          the cycle before. A ready shadow is swapped in, the
                                           sequence voids the segment
                                           (``VOID_CAUSE.SET_CHANGE``), and a write-back stores
                                           the active set with that update. No other segment

@@ -184,11 +184,11 @@ takes the reload command or the configuration with ``CORRECT_EN`` set: if the
 core takes it in cycle t, the set is active from cycle t+8. While
 ``CORRECT_EN`` is 0 no sequence runs and ``seq_set`` is not looked at; the
 sequence runs once the core takes a configuration with ``CORRECT_EN`` set.
-A segment start that is due in the first cycle of a sequence still happens,
-because it is decided in the cycle before: a ready shadow is swapped in, the
-sequence voids the segment, and a write-back stores the active set with that
-update. No other segment starts while a sequence runs, including the cycle in
-which its set becomes active.
+A segment start that is due in cycle t+1 still happens, because it is
+decided in the cycle before: a ready shadow is swapped in, the sequence voids
+the segment, and a write-back stores the active set with that update. No
+other segment starts while a sequence runs, including the cycle in which its
+set becomes active.
 
 A write-back writes the coefficients as the set word table gives them, the
 active gain in bits 255 to 240, and zeros in every other bit.
