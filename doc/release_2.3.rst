@@ -63,19 +63,25 @@ built both levels from one synthesis and gave::
     SIGNOFF PASS nukus_dpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS nukus_dpc_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Commit 0a050f2 holds the record that it wrote. Every own check of 1.3
-passed and failed on its broken input. Of the derivative's, the clock tree,
-SLVT, scan shift, drop-site and load checks had passed when this note was
-written, and its overflow, 92 tracks, was measured on the same layout on the
-development build; its pin check, region budget and power split, and the
-checks of the RTL and bench that end ``make signoff``, were still running.
-The load check passed at SS and FF on the views of both levels: within 22.7
-and 14.6 ps in 1.3, and 22.3 and 14.7 ps in the derivative, against 25 ps. 1.3's LEF is still a drop-in for
-1.1's, and its mean ``clk`` arrival lies 3.6 ps under 1.1's at SS and 1.5 ps
-under at FF. The mutants of the design's own bench were caught at 93.3% of
-all and 95.0% of the control ones, with mutant 100 surviving (99 until
-2.2). The release bars (``signoff run --release``) were not run on this
-build. Release 2.2 stays rebuildable from commit 403c279.
+Commit 0a050f2 holds the record that it wrote. The derivative's remaining
+own checks and the checks of the RTL and bench ran on the same build (run
+R41). Every own check of both levels passed, and each failed on its broken
+input. The load check passed at SS and FF on the views of both levels:
+within 22.7 and 14.6 ps in 1.3, and 22.3 and 14.7 ps in the derivative,
+against 25 ps. 1.3's LEF is still a drop-in for 1.1's, and its mean ``clk``
+arrival lies 3.6 ps under 1.1's at SS and 1.5 ps under at FF. The
+derivative's pins are 1.3's, and its region budget holds every region at or
+under the placer's density of 0.62.
+
+The release bars of both levels, run on the same build with that record,
+gave (run R41)::
+
+    SIGNOFF PASS nukus_dpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nukus_dpc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In them the design's own bench caught 96.7% of all mutants and 95.0% of the
+control ones; mutant 19 survived, as in 2.2 (run R35), and so did mutant 100
+(99 until 2.2). Release 2.2 stays rebuildable from commit 403c279.
 
 Before and after
 ----------------
@@ -143,12 +149,16 @@ layout-picture`` draws them.
 Time
 ----
 
-The machine has 15 cores. Run R39's ``make -k signoff`` had run for 2 hours 45 minutes
-when this note was written, with each layout stage on 8 threads and each sign-off on 8 jobs; each
-level's sign-off took about an hour, about half of it the timing checks of
-the two modes. Each trial of run record R37 took about a minute from the
+The machine has 15 cores. Run R39's ``make -k signoff`` was stopped after
+2 hours 46 minutes, in the derivative's own checks, with each layout stage on
+8 threads and each sign-off on 8 jobs; each level's sign-off took about an
+hour, about half of it the timing checks of the two modes. On its build, the
+rest of the own checks took 15 minutes and the release bars of the two
+levels, side by side on 6 jobs each, 40 minutes (run R41). Each trial of run record R37 took about a minute from the
 netlist to the final layout of a level, and 10 to 13 minutes for its drop.
-CI on a clean clone of commit ad9a7a6 passed its 20 steps in 32 minutes, at the lowest priority beside run R39 (run R40).
+CI on a clean clone of commit ad9a7a6 passed its 20 steps in 32 minutes,
+at the lowest priority beside run R39 (run R40), and on one of e3768cb in
+32 minutes beside run R41 (run R42).
 
 Still open
 ----------
@@ -176,5 +186,4 @@ Still open
   request is high instead of low. It shows only after a core reset shorter
   than the minimum, and the handshake's delays are free, so no test within
   the specification can see it.
-* The release bars were not run on the build of R39.
 * The other open points of 1.3 and 2.0 stand as the README lists them.

@@ -5,9 +5,11 @@ R39 Release run of version 2.3
 f3c3e53, with ``build/`` a link to an empty folder, on a machine of 15 cores
 (layout stages on 8 threads, each sign-off on 8 jobs). It built both levels
 from one synthesis, 1.3 first, and ran each level's sign-off, its views and
-their load check, and every own check. At the time of this record the
-derivative's pin check, region budget and power split, and the checks of
-the RTL and bench after both levels, were still running::
+their load check, and 1.3's own checks. It was stopped after 2 hours 46
+minutes, in the derivative's own checks, once the derivative's load check had
+passed; the rest of its own checks and the checks of the RTL and bench had
+not run; section Completion on the same build gives them (run R41). The
+sign-off of each level gave::
 
     SIGNOFF PASS nukus_dpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS nukus_dpc_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -15,8 +17,7 @@ the RTL and bench after both levels, were still running::
 The record that it wrote is commit 0a050f2. Each level's sign-off took
 about an hour, about 35 to 40 minutes of it the checks of the clocks and
 constraints in the two modes. CI ran beside it at the lowest priority on a
-clean clone of commit ad9a7a6, and passed its 20 steps in 32 minutes. The
-release bars were not run on this build.
+clean clone of commit ad9a7a6, and passed its 20 steps in 32 minutes.
 
 Layouts
 -------
@@ -59,4 +60,70 @@ PROBE_PERIOD_PS=909`` on 1.3's layout, with the sign-off's parasitics, gave
 +149.6 ps in func mode and +631.2 ps in shift mode, with no endpoint under
 50 ps. The mutants of the design's own bench, in CI's run of the same RTL
 and bench, were caught at 93.3% of all and 95.0% of the control ones;
-mutant 100 survived.
+mutant 100 survived. Section Release bars gives the draw that binds at a
+release.
+
+Completion on the same build
+----------------------------
+
+Run R41 finished the release on R39's build, which still stood, with the
+working tree moved to commit 0a050f2 (f3c3e53 and the record; no input of a
+layout stage differs, no stage was built again, and the final DEFs kept the
+hashes above).
+
+``make -k`` of every own check of the derivative, the 22 targets that ``make
+signoff`` gives that level, those that R39 had already run among them, then
+the 14 checks of the RTL and bench, ended with exit code 0 after 14 minutes
+and 31 seconds. Every check passed and each broken case failed as it must:
+
+* Floorplan, clock tree, SLVT (10.57%), scan shift, equivalence of the
+  planted flag, load check (22.3 / 14.7 ps at SS / FF against 25 ps): as in
+  R39.
+* Final global-route overflow: 92 tracks, limit 115. The broken case, a
+  layout without wires, failed.
+* Drop sites: 0 of the 20 worst instances of each rail on a rail fed from one
+  side.
+* Pin check against 1.3's final layout: the 345 signal pins, 258 west and
+  east pins at 1.3's places, layers and shapes, the north and south edges in
+  1.3's order. The moved pin of the broken case failed.
+* Region budget: every region at or under the density of 0.62 with the
+  spills that the Makefile names; without spills the broken case found
+  ``band_east`` at 0.777, ``capture_channel`` at 0.679 and
+  ``coefficient_channel`` at 0.831.
+* The checks of the RTL and bench: the check for unknown outputs (1,831 core
+  and 414 ring cycles), the filter against its model at T = 2, 3 and 4, the
+  runs from random start states, the reset bench, the two-cycle checks of the
+  LMS engine and the engine's count of 152 cycles at D = 33, each with its
+  broken case failing.
+
+Power by category, from ``make power-split`` (mW)::
+
+    Category                     1.3      2.0
+    SRAM, Liberty                4.309    4.306
+    SRAM, added by the analysis  15.000   15.000
+    clock tree buffers           1.776    1.949
+    clock gates                  0.055    0.055
+    registers                    5.274    5.297
+    combinational logic          5.865    5.827
+    hold buffers                 0.391    0.527
+    total                        32.670   32.961
+
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release -j 6 --out
+build/signoff/release_LEVEL`` for both levels, side by side on the same
+build with the record of commit 0a050f2 in place, beside the own checks
+above::
+
+    SIGNOFF PASS nukus_dpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nukus_dpc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+They took 40 minutes 14 seconds and 40 minutes 27 seconds. The ``record``
+check passed (19 of 19 items at each level). The design's own bench caught
+96.7% of all mutants (29 of 30) and 95.0% of the control mutants (19 of 20)
+at both levels; the survivors were 19 (a clock gate's input inverted at the
+coefficient RAM's gate) and 100 (the ring node's request synchronizer
+inverted as the arming condition of the coefficient handshake), and mutant
+12 was set aside by rule and redrawn, as in runs R25, R30, R32 and R35.
+Coverage of the RTL: 99.2% of lines and 98.6% of branches.

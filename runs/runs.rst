@@ -182,6 +182,18 @@ R40    ad9a7a6      CI on a clean    n/a      n/a     n/a     n/a              n
                     clone, 20
                     steps passed,
                     32 min
+R41    0a050f2      own checks of    +41.1,   0       +4.0,   81 and 92        0      29,385  4,537 um2
+                    the derivative   +29.3            +7.2    (final                  30,289  4,637 um2
+                    and of the RTL                            placement)
+                    and bench, and
+                    release bars of
+                    both levels on
+                    R39's build
+                    (PASS)
+R42    e3768cb      CI on a clean    n/a      n/a     n/a     n/a              n/a    n/a     n/a
+                    clone, 20
+                    steps passed,
+                    32 min
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -268,3 +280,8 @@ release run of 2.3, 1.3 above the derivative, whose drop is each level's
 worse rail, VDD at both (run record R39). R40 is CI alone on a clean clone
 of ad9a7a6 (``.ci/run`` with an empty environment and no HOME), run at the
 lowest priority beside R39.
+R41 finished the release on R39's build: the derivative's own checks and
+those of the RTL and bench, which R39 had not reached when it was stopped,
+and the release bars of both levels, whose figures are R39's (run record
+R39, section Completion on the same build). R42 is CI on a clean clone of
+e3768cb, run at the lowest priority beside R41.
