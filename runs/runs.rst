@@ -194,6 +194,10 @@ R42    e3768cb      CI on a clean    n/a      n/a     n/a     n/a              n
                     clone, 20
                     steps passed,
                     32 min
+R43    252fbc2      CI on a clean    n/a      n/a     n/a     n/a              n/a    n/a     n/a
+                    clone, 20
+                    steps passed,
+                    33 min
 =====  ===========  ===============  =======  ======  ======  ===============  =====  ======  =========
 
 The synthesis slack of R01 is the synthesis tool's estimate with its own
@@ -284,4 +288,6 @@ R41 finished the release on R39's build: the derivative's own checks and
 those of the RTL and bench, which R39 had not reached when it was stopped,
 and the release bars of both levels, whose figures are R39's (run record
 R39, section Completion on the same build). R42 is CI on a clean clone of
-e3768cb, run at the lowest priority beside R41.
+e3768cb, run at the lowest priority beside R41, and R43 CI alone on a clean
+clone of 252fbc2: the bench's runs under the sign-off command ended after
+1,270 s and its mutants after 1,969 s, of 1,974 s in all.
